@@ -24,7 +24,7 @@ step() {
 }
 
 # FUNCTION
-step function signoff run signoff/evt_tile.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci-function
+step function signoff run signoff/evt_tile.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-function
 
 # FLOW THROUGH PLACEMENT
 step flow make place NUM_THREADS="$threads"

@@ -707,6 +707,12 @@ interface evt_bench_if;
       bench_fail($sformatf("AXI outputs not low %s", where));
   endfunction
 
+  function automatic void check_ports_open(string where);
+    if (!msg_in_ready || !mem_rsp_ready || !axi_awready || !axi_wready || !axi_arready)
+      bench_fail($sformatf("ports not open %s: msg_in_ready %0d mem_rsp_ready %0d axi_awready %0d axi_wready %0d axi_arready %0d",
+                           where, msg_in_ready, mem_rsp_ready, axi_awready, axi_wready, axi_arready));
+  endfunction
+
   always @(posedge clk) begin
     logic [40:0] axi_sample;
     if (!rst_n) reset_edges = 0;
@@ -950,6 +956,7 @@ class evt_bench;
   task tap_check_pauses(string where);
     bit out;
     logic [31:0] value;
+    logic [3:0] captured;
     tap_leave_reset();
     tap_step(1'b1, 1'b0, out);
     tap_step(1'b0, 1'b0, out);
@@ -993,7 +1000,23 @@ class evt_bench;
     tap_step(1'b0, 1'b0, out);
     tap_data(4, 64'hA, value);
     check(value[3:0] == 4'b0100, $sformatf("%s: BYPASS after Pause-IR returned %04b for 1010", where, value[3:0]));
-    tap_instruction(4'h1, where);
+
+    // IDCODE loaded with Capture-IR straight to Exit1-IR, then Pause-IR and Exit2-IR back to Shift-IR
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, i == 0, out);
+      captured[i] = out;
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    check(captured[1:0] == 2'b01, $sformatf("%s: instruction register captured %04b before Exit1-IR", where, captured));
+    tap_check_idcode({where, ", IDCODE after Capture-IR to Exit1-IR"});
   endtask
 
   task tap_check_idcode(string where);
@@ -2391,6 +2414,24 @@ class evt_bench;
     join
     wait_release();
     check(tap_done, "TAP sequence did not finish");
+
+    // scan_mode: both domains follow rst_n with no synchronizer edges
+    assert_reset(1'b1);
+    bus.checks_armed = 1'b0;
+    bus.scan_mode = 1'b1;
+    wait_cycles(4);
+    #(bus.period_ns * 0.5);
+    bus.rst_n = 1'b1;
+    #(bus.period_ns * 0.1);
+    bus.check_ports_open("in scan_mode as rst_n rises");
+    assert_reset(1'b1);
+    #0.02;
+    bus.check_ports_low("in scan_mode as rst_n falls", 1'b1);
+    wait_cycles(2);
+    bus.scan_mode = 1'b0;
+    bus.checks_armed = 1'b1;
+    release_reset(4);
+    wait_release();
     configure(9'h0E6);
     for (int i = 0; i < 8; i++) alloc_known(E_ZERO, tids[i], thread_area(i), lo_word(REPLY_ENTRY));
     wait_quiet("allocations");
@@ -2455,6 +2496,7 @@ class evt_bench;
   localparam int E_R6_LOAD = 'h460;
   localparam int E_R6_TERM = 'h480;
   localparam int E_SPIN_TERM = 'h4A0;         // a0 turns, then terminates
+  localparam int E_R6_BUSY = 'h4C0;
 
   task place_hazard_programs();
     int top;
@@ -2523,6 +2565,23 @@ class evt_bench;
     put(rv_addi(A5, ZERO, -2048));
     put(rv_sb(ZERO, A5, OFF_YIELD_TERM));
     put(rv_sw(A3, ZERO, win(OFF_SEND_HI)));
+    put(rv_sw(ZERO, ZERO, win(OFF_YIELD)));
+
+    // R6: the base register store reaches memory while the send before it is pending, so it waits
+    // there with the younger addi in execute, which must be dropped and fetched again
+    org(E_R6_BUSY);
+    put(rv_addi(A5, ZERO, -2048));
+    put(rv_sw(A0, ZERO, win(OFF_SEND_OP0)));
+    put(rv_sw(A1, ZERO, win(OFF_SEND_OP0 + 4)));
+    put(rv_sw(A2, ZERO, win(OFF_SEND_OP0 + 8)));
+    put(rv_sw(A3, ZERO, win(OFF_SEND_OP0 + 12)));
+    put_li(T2, lo_word(REPLY_ENTRY, 8'h56));
+    put(rv_sw(T2, ZERO, win(OFF_SEND_LO)));
+    put(rv_sw(A0, ZERO, win(OFF_SEND_HI)));
+    put(rv_sw(A1, A5, OFF_SEND_OP0));
+    put(rv_addi(S0, S0, 1));
+    put(rv_sw(S0, ZERO, win(OFF_SEND_OP0 + 4)));
+    put(rv_sw(A1, ZERO, win(OFF_SEND_HI)));
     put(rv_sw(ZERO, ZERO, win(OFF_YIELD)));
 
     org(E_SPIN_TERM);
@@ -2646,6 +2705,8 @@ class evt_bench;
       send_event(tids[6], E_R6_LOAD, thread_area(tids[6]) + 32, DATA_BASE + 32'h100 * i, 32'h7700 + i, 32'hBAD1_0000);
     end
     wait_quiet("R6 base registers");
+    for (int i = 0; i < 4; i++) send_event(tids[5], E_R6_BUSY, 32'h5600 + i, 32'h5700 + i, 32'h5800 + i, 32'h5900 + i);
+    wait_quiet("R6 base register store behind a pending send");
     send_event(tids[7], E_R6_TERM, 0, lo_word(REPLY_ENTRY, 8'h77), 32'h7777, 32'hBAD2_0000);
     wait_quiet("R6 terminate through a base register");
     send_event(tids[7], E_ECHO, 1, lo_word(REPLY_ENTRY), 0, 0);
