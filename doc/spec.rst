@@ -199,7 +199,31 @@ Floorplan
 ---------
 
 The outline is a rectangle of 1.25:1, wide in x, at 53% utilization (standard cells and macros
-over the core). It is computed from the synthesized netlist and frozen with the RTL.
+over the core). It was computed from the frozen netlist and is now fixed in the floorplan script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - value
+   * - standard cells of the scan netlist (after the scan flop swap)
+     - 9,777.1 um2
+   * - macros (11 x 280.9 + 3 x 1,404.5)
+     - 7,303.3 um2
+   * - core area at 53%
+     - 17,080.4 / 0.53 = 32,227 um2
+   * - core width, sqrt(32,227 x 1.25) = 200.71 um, up to whole sites of 0.054 um
+     - 3,717 sites, 200.718 um
+   * - core height, 200.718 / 1.25 = 160.57 um, up to whole rows of 0.27 um
+     - 595 rows, 160.650 um
+   * - core
+     - 200.718 x 160.650 um = 32,245 um2, 52.97%
+   * - die, with a 2.16 um margin on each side
+     - 205.038 x 164.970 um = 33,825 um2
+
+The cell and macro areas come from the floorplan report of the netlist synthesized at the freeze.
+Scan stitching, the clock tree, repair and fill add cells later, so the placed and final
+utilization is higher, and the figure that is fixed is the outline.
 
 .. list-table::
    :header-rows: 1

@@ -4,16 +4,28 @@ set reports $out/reports
 file mkdir $reports
 set_thread_count $::env(NUM_THREADS)
 
-# LIBRARIES AT SS
+# LIBRARIES
+# Stages before the clock tree work at SS alone. From the tree on, a script sets lib_corners to {ss ff} before sourcing
+# this file, so that repair sees both corners. The SRAMs have one view, read at both.
 source $platform/liberty_suppressions.tcl
-# Standard cells go first, so the session keeps their ps and fF units ahead of the macros' ns and pF.
-foreach group {AO INVBUF OA SIMPLE SEQ} {
-  foreach vt {LVT RVT SLVT} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*] 0]
-  }
+if {![info exists ::lib_corners]} {
+  set ::lib_corners {ss}
 }
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+if {[llength $::lib_corners] > 1} {
+  define_corners {*}$::lib_corners
+}
+foreach corner $::lib_corners {
+  set corner_option [expr {[llength $::lib_corners] > 1 ? [list -corner $corner] : {}}]
+  set tag [string toupper $corner]
+  # Standard cells go first, so the session keeps their ps and fF units ahead of the macros' ns and pF.
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach vt {LVT RVT SLVT} {
+      read_liberty {*}$corner_option [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*]] 0]
+    }
+  }
+  read_liberty {*}$corner_option $platform/lib/NLDM/fakeregfile_128x64.lib
+  read_liberty {*}$corner_option $platform/lib/NLDM/fakeram_256x128.lib
+}
 
 # Reads an SDC and stops on any name in it that matches nothing.
 proc read_constraints {sdc} {

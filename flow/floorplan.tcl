@@ -19,7 +19,8 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# The core holds the scan netlist's cells and the macros at the planned utilization, 1.25 times as wide as it is tall.
+# The outline is frozen with the RTL (floorplan section of the specification): 3717 sites by 595 rows, from the frozen
+# netlist's cells and macros at 53% utilization and 1.25:1. The areas are still summed for the report.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -31,13 +32,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.53
-set aspect 1.25
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+set core_width [expr {3717 * $site_width}]
+set core_height [expr {595 * $row_height}]
 set margin 2.16
 set core_x0 $margin
 set core_y0 $margin

@@ -1,4 +1,4 @@
-include = "signoff/evt_tile.limits.toml"
+include = ["signoff/evt_tile.limits.toml", "signoff/evt_tile.coverage.toml"]
 design = "design.json"
 
 [vars]
@@ -30,6 +30,29 @@ sdc = ["constraints/evt_tile.shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/evt_tile.bist.sdc"]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every AXI4-Lite access completes with response OKAY, unused addresses included"
+
+[[allow]]
+what = "constant_output"
+names = ["mem_req_data[38]", "mem_req_data[39]", "mem_req_data[40]", "mem_req_data[41]", "mem_req_data[42]", "mem_req_data[43]", "mem_req_data[44]", "mem_req_data[45]", "mem_req_data[46]", "mem_req_data[47]", "mem_req_data[48]", "mem_req_data[49]", "mem_req_data[50]", "mem_req_data[51]", "mem_req_data[52]", "mem_req_data[53]", "mem_req_data[54]", "mem_req_data[55]", "mem_req_data[56]", "mem_req_data[57]", "mem_req_data[58]", "mem_req_data[59]", "mem_req_data[60]", "mem_req_data[61]", "mem_req_data[62]", "mem_req_data[63]", "mem_req_data[78]", "mem_req_data[79]", "mem_req_data[80]", "mem_req_data[81]", "mem_req_data[83]", "mem_req_data[84]", "mem_req_data[85]", "mem_req_data[86]", "mem_req_data[87]", "mem_req_data[95]", "mem_req_data[105]", "mem_req_data[106]", "mem_req_data[107]", "mem_req_data[108]", "mem_req_data[109]", "mem_req_data[110]", "mem_req_data[111]", "mem_req_data[112]", "mem_req_data[113]", "mem_req_data[114]", "mem_req_data[115]", "mem_req_data[116]", "mem_req_data[117]", "mem_req_data[118]", "mem_req_data[119]", "mem_req_data[120]", "mem_req_data[121]", "mem_req_data[122]", "mem_req_data[123]", "mem_req_data[124]", "mem_req_data[125]", "mem_req_data[126]", "mem_req_data[127]"]
+reason = "reserved bits of the memory head flit and of its continuation event word, and body bits above the write word, are sent as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]"]
+reason = "no writable register field lies in bits 15 to 9"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis; the RTL has the scan ports with outputs tied low"
 
 # CROSSINGS
 [[crossing]]

@@ -1,0 +1,63 @@
+set lib_corners {ss ff}
+source flow/common.tcl
+read_db $out/5_cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+# As in the tree stage, shift paths get hold repair and the scan enable's setup is left to shift mode.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+source $platform/setRC.tcl
+
+# LAYERS
+# Signals use M2 to M7 and the clock M4 to M7. M8 and M9 carry power alone. The M7 reservation is already an
+# obstruction, so the adjustment below applies to the other two thirds of M7.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports/6_groute_congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+# Cells moved by repair are rerouted incrementally, so the guides stay whole for the detailed router.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/6_groute_congestion_repair.rpt
+
+# FILL
+# Every row gap is filled ahead of detailed routing, decap first, so that the router sees the fill's rails and the rows
+# are whole for the well and rail rules.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+                  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# REPORTS
+estimate_parasitics -global_routing
+report_clock_skew -digits 1 > $reports/6_groute_skew.rpt
+foreach corner $lib_corners {
+  report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $reports/6_groute_setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $reports/6_groute_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_groute_electrical.rpt
+
+set file [open $reports/6_groute_slack.txt w]
+foreach corner $lib_corners {
+  puts $file [format "setup_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
+  puts $file [format "hold_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -min]]
+}
+puts $file [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+close $file
+report_design_area
+
+write_guides $out/6_groute.guide
+write_db $out/6_groute.odb

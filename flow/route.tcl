@@ -1,0 +1,23 @@
+source flow/common.tcl
+read_db $out/6_groute.odb
+if {![grt::have_routes]} {
+  utl::error FLW 60 "6_groute.odb holds no global routes."
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# DETAILED ROUTE
+# The seed is fixed, so a run at the same thread count repeats exactly.
+detailed_route \
+  -output_drc $reports/6_route_drc.rpt \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -or_seed 42 \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+check_antennas -report_file $reports/6_route_antennas.rpt
+if {![design_is_routed]} {
+  utl::error FLW 61 "The design has unrouted nets."
+}
+
+write_db $out/6_route.odb
