@@ -21,7 +21,7 @@ LOGIC_LIBS := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,$(wi
 SYNTH_LIBS := $(patsubst $(LIB_DIR)/%.lib.gz,$(OUT)/lib/%.lib,$(LOGIC_LIBS)) $(OUT)/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 
-.PHONY: synth floorplan pdn place place-gate check-floorplan check-floorplan-fails ci clean FORCE
+.PHONY: synth floorplan pdn place scan cts groute route final gds signoff place-gate check-floorplan check-floorplan-fails ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(OUT)/1_synth.v
@@ -29,6 +29,12 @@ floorplan: $(OUT)/2_floorplan.odb
 pdn: $(OUT)/3_pdn.odb
 
 place: $(OUT)/4_place.odb
+scan: $(OUT)/4_scan.odb
+cts: $(OUT)/5_cts.odb
+groute: $(OUT)/6_groute.odb
+route: $(OUT)/6_route.odb
+final: $(OUT)/6_final.odb
+gds: $(OUT)/6_final.gds
 
 # The trial netlist is accepted at a placed setup slack of -55 ps or better. The gate is a target of its own, so
 # that a placed database that misses it is kept and its paths can be studied.
@@ -50,6 +56,12 @@ $(eval $(call stamp,1_synth,flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES),$(CLOCK_P
 $(eval $(call stamp,2_floorplan,flow/common.tcl flow/floorplan.tcl flow/scan.tcl $(wildcard constraints/*.sdc),$(SDC)))
 $(eval $(call stamp,3_pdn,flow/common.tcl flow/grid.tcl $(PDN_TCL),))
 $(eval $(call stamp,4_place,flow/common.tcl flow/place.tcl $(wildcard constraints/*.sdc),$(SDC) $(PLACE_DENSITY)))
+$(eval $(call stamp,4_scan,flow/common.tcl flow/scan_stitch.tcl,))
+$(eval $(call stamp,5_cts,flow/common.tcl flow/cts.tcl $(wildcard constraints/*.sdc),$(SDC)))
+$(eval $(call stamp,6_groute,flow/common.tcl flow/groute.tcl $(wildcard constraints/*.sdc),$(SDC)))
+$(eval $(call stamp,6_route,flow/common.tcl flow/route.tcl,))
+$(eval $(call stamp,6_final,flow/common.tcl flow/final.tcl,))
+$(eval $(call stamp,6_gds,,$(FLOW_HOME)))
 
 # STAGES
 $(OUT)/lib/%.lib: $(LIB_DIR)/%.lib.gz
@@ -75,6 +87,67 @@ $(OUT)/4_place.odb: $(OUT)/4_place.inputs $(OUT)/3_pdn.odb
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(OUT)/logs/4_place.log
 	@cat $(OUT)/reports/4_place_slack.txt
 
+$(OUT)/4_scan.odb: $(OUT)/4_scan.inputs $(OUT)/4_place.odb
+	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(OUT)/logs/4_scan.log
+
+$(OUT)/5_cts.odb: $(OUT)/5_cts.inputs $(OUT)/4_scan.odb
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(OUT)/logs/5_cts.log
+	@cat $(OUT)/reports/5_cts_slack.txt
+
+$(OUT)/6_groute.odb: $(OUT)/6_groute.inputs $(OUT)/5_cts.odb
+	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(OUT)/logs/6_groute.log
+	@cat $(OUT)/reports/6_groute_slack.txt
+
+$(OUT)/6_route.odb: $(OUT)/6_route.inputs $(OUT)/6_groute.odb
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(OUT)/logs/6_route.log
+
+$(OUT)/6_final.odb: $(OUT)/6_final.inputs $(OUT)/6_route.odb
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(OUT)/logs/6_final.log
+
+# GDS
+# The cells' layouts are merged into the routed DEF by the flow's own KLayout script. The SRAMs are abstracts with no
+# layout, so their cells stay empty.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(OUT)/6_final.gds: $(OUT)/6_gds.inputs $(OUT)/6_final.odb
+	@mkdir -p $(OUT)/klayout
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(OUT)/klayout/evt_tile.lyt --lef-files $(LEF_FILES) --reference-dir $(OUT) > $(OUT)/logs/6_gds.log 2>&1
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=evt_tile -rd in_def=$(OUT)/6_final.def -rd in_files="$(GDS_FILES)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(OUT)/klayout/evt_tile.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(OUT)/logs/6_gds.log 2>&1 || { tail -20 $(OUT)/logs/6_gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# Each view is written in a session of its own, the timing models one corner a session.
+ODB ?= $(OUT)/6_final.odb
+VIEWS := $(OUT)/views
+
+.PHONY: views
+views: $(addprefix $(VIEWS)/evt_tile,.lef .pins.txt .spef .v .sdc _ss.lib _ff.lib .gds)
+
+# The abstract leaves the reserved M7 tracks open to the chip, so it is written only once no wire of the tile lies on one.
+$(VIEWS)/evt_tile.lef $(VIEWS)/evt_tile.pins.txt &: $(ODB) flow/views_lef.tcl scripts/check_m7_reservation.tcl
+	@mkdir -p $(VIEWS) $(OUT)/logs
+	ODB=$(ODB) $(OPENROAD) scripts/check_m7_reservation.tcl 2>&1 | tee $(OUT)/logs/views_m7.log
+	ODB=$(ODB) $(OPENROAD) flow/views_lef.tcl 2>&1 | tee $(OUT)/logs/views_lef.log
+
+$(VIEWS)/evt_tile.spef $(VIEWS)/evt_tile.v $(VIEWS)/evt_tile.sdc &: $(ODB) flow/common.tcl flow/views_spef.tcl \
+    $(wildcard constraints/*.sdc)
+	@mkdir -p $(VIEWS) $(OUT)/logs
+	ODB=$(ODB) $(OPENROAD) flow/views_spef.tcl 2>&1 | tee $(OUT)/logs/views_spef.log
+
+$(VIEWS)/evt_tile_ss.lib $(VIEWS)/evt_tile_ff.lib: $(VIEWS)/evt_tile_%.lib: $(ODB) $(VIEWS)/evt_tile.spef flow/common.tcl \
+    flow/views_lib.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(OUT)/logs
+	CORNER=$* ODB=$(ODB) $(OPENROAD) flow/views_lib.tcl 2>&1 | tee $(OUT)/logs/views_lib_$*.log
+
+$(VIEWS)/evt_tile.gds: $(OUT)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
 # CHECKS
 check-floorplan: $(OUT)/4_place.odb
 	ODB=$(OUT)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -87,8 +160,137 @@ check-floorplan-fails: $(OUT)/4_place.odb
 	  echo "check_floorplan passed a macro in MX"; exit 1; fi
 	@grep "in MX, only R0 and MY are allowed" $(OUT)/cases/macro_mx.log
 
+# OWN PHYSICAL CHECKS
+# Each check reads ODB and ends on one PASS or FAIL line. The clock tree check estimates parasitics from placement
+# unless CHECK_SPEF names a SPEF.
+CHECK_SPEF ?=
+
+.PHONY: check-utilization check-utilization-fails check-clock-tree check-clock-tree-fails check-vt-mix check-vt-mix-fails \
+  check-m7 check-m7-fails
+
+check-utilization: $(ODB)
+	ODB=$(ODB) $(OPENROAD) scripts/check_utilization.tcl
+
+check-clock-tree: $(ODB)
+	@status=0; for corner in ss ff; do \
+	  CORNER=$$corner ODB=$(ODB) SPEF=$(CHECK_SPEF) $(OPENROAD) scripts/check_clock_tree.tcl || status=1; \
+	done; exit $$status
+
+check-vt-mix: $(ODB)
+	ODB=$(ODB) $(OPENROAD) scripts/check_vt_mix.tcl
+
+check-m7: $(ODB)
+	ODB=$(ODB) $(OPENROAD) scripts/check_m7_reservation.tcl
+
+# BAD INPUTS
+# A copy whose core has lost its top fifth of rows must fail on the utilization ceiling.
+check-utilization-fails: $(ODB)
+	@mkdir -p $(OUT)/cases
+	ODB=$(ODB) BAD=$(OUT)/cases/core_rows_cut.odb $(OPENROAD) tests/cases/core_rows_cut.tcl
+	@if ODB=$(OUT)/cases/core_rows_cut.odb $(OPENROAD) scripts/check_utilization.tcl > $(OUT)/cases/core_rows_cut.log 2>&1; then \
+	  echo "check_utilization passed a core cut by a fifth"; exit 1; fi
+	@grep "of the core, above 60%" $(OUT)/cases/core_rows_cut.log
+
+# A copy with one lane flop clocked straight from the clk port must fail on skew.
+check-clock-tree-fails: $(ODB)
+	@mkdir -p $(OUT)/cases
+	ODB=$(ODB) BAD=$(OUT)/cases/clock_sink_on_root.odb $(OPENROAD) tests/cases/clock_sink_on_root.tcl
+	@if CORNER=ss ODB=$(OUT)/cases/clock_sink_on_root.odb SPEF= $(OPENROAD) scripts/check_clock_tree.tcl \
+	    > $(OUT)/cases/clock_sink_on_root.log 2>&1; then \
+	  echo "check_clock_tree passed a flop clocked from the port"; exit 1; fi
+	@grep "clk has .* ps of clock skew at SS, above 25 ps" $(OUT)/cases/clock_sink_on_root.log
+	@grep "^clk  *setup skew .*g_lane\\[0\\]\\." $(OUT)/cases/clock_sink_on_root.log
+
+# A copy with every cell that has an SLVT twin swapped to it must fail on the SLVT cap.
+check-vt-mix-fails: $(ODB)
+	@mkdir -p $(OUT)/cases
+	ODB=$(ODB) BAD=$(OUT)/cases/vt_all_slvt.odb $(OPENROAD) tests/cases/vt_all_slvt.tcl
+	@if ODB=$(OUT)/cases/vt_all_slvt.odb $(OPENROAD) scripts/check_vt_mix.tcl > $(OUT)/cases/vt_all_slvt.log 2>&1; then \
+	  echo "check_vt_mix passed a tile of SLVT cells"; exit 1; fi
+	@grep "SLVT is .* of the standard cells, above 32%" $(OUT)/cases/vt_all_slvt.log
+
+# A copy with a new net drawn up a reserved M7 track and on to M8 must fail on both.
+check-m7-fails: $(ODB)
+	@mkdir -p $(OUT)/cases
+	ODB=$(ODB) BAD=$(OUT)/cases/m7_reserved_wire.odb $(OPENROAD) tests/cases/m7_reserved_wire.tcl
+	@if ODB=$(OUT)/cases/m7_reserved_wire.odb $(OPENROAD) scripts/check_m7_reservation.tcl \
+	    > $(OUT)/cases/m7_reserved_wire.log 2>&1; then \
+	  echo "check_m7_reservation passed a wire on a reserved track"; exit 1; fi
+	@grep "net bad_m7_wire has M7 metal .* on the reserved track" $(OUT)/cases/m7_reserved_wire.log
+	@grep "net bad_m7_wire has metal on M8" $(OUT)/cases/m7_reserved_wire.log
+
+# GATE-LEVEL SIMULATION
+# Icarus runs on a netlist written by OpenROAD (no supply pins) with the kit's cell models and the project's macro
+# models. Each check prints one PASS or FAIL line and fails on a missing file or a time-out.
+NETLIST ?= $(OUT)/6_final.v
+SCAN_CHAINS ?= $(OUT)/reports/scan_chains.tsv
+GLS := build/gls
+GLS_CELLS := $(GLS)/asap7_cells.v
+GLS_SIM := scripts/gls_sim.sh
+
+.PHONY: check-scan-flush check-scan-flush-fails check-reset-x check-reset-x-fails check-bist-gls check-bist-gls-fails
+
+$(GLS_CELLS): scripts/gls_cells.sh
+	scripts/gls_cells.sh $@
+
+$(GLS)/rtl.v: scripts/gls_elaborate.sh $(RTL_FILES)
+	scripts/gls_elaborate.sh $@ $(RTL_FILES)
+
+# SCAN FLUSH
+check-scan-flush: $(GLS_CELLS)
+	$(GLS_SIM) scan_flush scan_flush_tb 900 $(NETLIST) +chains=$(SCAN_CHAINS)
+
+# A copy of the netlist with the scan inputs of two flops of chain 5 swapped must fail on chain 5.
+check-scan-flush-fails: $(GLS_CELLS)
+	@mkdir -p $(GLS)/cases
+	python3 -B tests/cases/scan_si_swap.py $(NETLIST) $(SCAN_CHAINS) 5 $(GLS)/cases/scan_si_swap.v
+	@if $(GLS_SIM) scan_flush_swapped scan_flush_tb 900 $(GLS)/cases/scan_si_swap.v +chains=$(SCAN_CHAINS); then \
+	  echo "FAIL check-scan-flush-fails: the flush passed a chain with two scan inputs swapped"; exit 1; fi
+	@grep -q "^FAIL scan_flush: chain 5 " $(GLS)/scan_flush_swapped.log || \
+	  { echo "FAIL check-scan-flush-fails: the flush failed, but not on chain 5"; exit 1; }
+	@echo "PASS check-scan-flush-fails: $$(grep '^FAIL scan_flush: chain 5 ' $(GLS)/scan_flush_swapped.log | sed 's/^FAIL scan_flush: //')"
+
+# RESET X
+check-reset-x: $(GLS_CELLS) $(GLS)/rtl.v
+	$(GLS_SIM) reset_x_rtl reset_x_tb 300 $(GLS)/rtl.v
+	$(GLS_SIM) reset_x reset_x_tb 600 $(NETLIST)
+
+# The RTL without the reset of axi_bvalid's flop, and a netlist whose mem_req_valid flop has no reset, must both fail.
+check-reset-x-fails: $(GLS_CELLS)
+	@mkdir -p $(GLS)/cases
+	python3 -B tests/cases/cfg_bvalid_noreset.py rtl/evt_cfg.sv $(GLS)/cases/evt_cfg.sv
+	scripts/gls_elaborate.sh $(GLS)/cases/rtl_bvalid_noreset.v $(subst rtl/evt_cfg.sv,$(GLS)/cases/evt_cfg.sv,$(RTL_FILES))
+	@if $(GLS_SIM) reset_x_rtl_noreset reset_x_tb 300 $(GLS)/cases/rtl_bvalid_noreset.v; then \
+	  echo "FAIL check-reset-x-fails: the check passed the RTL without the reset of axi_bvalid"; exit 1; fi
+	@grep -q "^FAIL reset_x: axi_bvalid unknown" $(GLS)/reset_x_rtl_noreset.log || \
+	  { echo "FAIL check-reset-x-fails: the RTL case failed, but not on axi_bvalid"; exit 1; }
+	python3 -B tests/cases/output_unreset.py $(NETLIST) mem_req_valid $(GLS)/cases/output_unreset.v
+	@if $(GLS_SIM) reset_x_noreset reset_x_tb 600 $(GLS)/cases/output_unreset.v; then \
+	  echo "FAIL check-reset-x-fails: the check passed a netlist whose mem_req_valid flop has no reset"; exit 1; fi
+	@grep -q "^FAIL reset_x: mem_req_valid unknown" $(GLS)/reset_x_noreset.log || \
+	  { echo "FAIL check-reset-x-fails: the netlist case failed, but not on mem_req_valid"; exit 1; }
+	@echo "PASS check-reset-x-fails: axi_bvalid X in the RTL case, mem_req_valid X in the netlist case"
+
+# MEMORY BIST THROUGH THE TAP
+check-bist-gls: $(GLS_CELLS)
+	$(GLS_SIM) bist bist_tb 600 $(NETLIST)
+
+# A stuck-at cell in scratchpad bank 1 must fail that macro alone.
+check-bist-gls-fails: $(GLS_CELLS)
+	@if $(GLS_SIM) bist_stuck bist_tb 600 $(NETLIST) $$(cat tests/cases/bist_stuck_bank1.args); then \
+	  echo "FAIL check-bist-gls-fails: BIST passed with a stuck-at cell in scratchpad bank 1"; exit 1; fi
+	@grep -q "^FAIL bist_gls: 13 of 14 macros passed, .*failed macros 13$$" $(GLS)/bist_stuck.log || \
+	  { echo "FAIL check-bist-gls-fails: BIST failed, but not on scratchpad bank 1 alone"; exit 1; }
+	@echo "PASS check-bist-gls-fails: $$(grep '^FAIL bist_gls: 13 of 14' $(GLS)/bist_stuck.log | sed 's/^FAIL bist_gls: //')"
+
 ci:
 	scripts/ci.sh
+
+# SIGN-OFF
+# Builds the tile from the RTL to GDS and the hand-off views, then runs the sign-off command and the project's own
+# checks. Every check runs even after one fails.
+signoff: $(OUT)/6_final.gds views
+	scripts/signoff.sh
 
 clean:
 	rm -rf $(OUT)

@@ -1,0 +1,41 @@
+#!/bin/bash
+# Runs the sign-off command and the project's own checks on a built tile, and prints one line for each.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads="${NUM_THREADS:-8}"
+log_dir=build/signoff-logs
+mkdir -p "$log_dir"
+results=()
+failed=0
+
+step() {
+  local name="$1"
+  shift
+  local start=$SECONDS
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    results+=("PASS $name ($((SECONDS - start)) s)")
+  else
+    failed=$((failed + 1))
+    results+=("FAIL $name ($((SECONDS - start)) s), see $log_dir/$name.log")
+  fi
+  echo "${results[-1]}"
+}
+
+# SIGN-OFF COMMAND
+# SIGNOFF OPEN exits 0 with every miss listed in signoff/pending, so the verdict line is read as well.
+step signoff signoff run signoff/evt_tile.toml -j "$threads" --out build/signoff/evt_tile
+verdict=$(tail -n 1 "$log_dir/signoff.log")
+echo "  $verdict"
+
+# OWN CHECKS
+for check in check-floorplan check-utilization check-vt-mix check-m7 check-clock-tree \
+             check-scan-flush check-reset-x check-bist-gls; do
+  step "$check" make -s "$check" NUM_THREADS="$threads"
+done
+
+echo
+printf '%s\n' "${results[@]}"
+echo "sign-off: $verdict"
+echo "$((${#results[@]} - failed)) passed, $failed failed"
+test "$failed" -eq 0
