@@ -488,11 +488,16 @@ def main():
         drop_picture(out / f"ir_worst_{net}.png", geometry, voltages, net, bumps, points,
                      limit_pct / 100 * SUPPLY_V)
 
-    worst_tag = max(worst.values(), key=lambda item: item[1])[0]
-    dx, dy, _, points = feeds[worst_tag]
+    # Each rail is fed from its own worst offset. Its drop depends on its own bumps alone, and some tile of a row
+    # stands at each offset.
     with open(out / "ir_sources_worst.toml", "w") as sources:
-        sources.write(f"# feed points at bump offset dx = {dx:g} um, dy = {dy:g} um\n[power]\n")
+        sources.write(f"# written by scripts/ir_estimate.py from {args.db}\n")
         for net in ("VDD", "VSS"):
+            dx, dy, _, points = feeds[worst[net][0]]
+            sources.write(f"# {net} feed points at bump offset dx = {dx:g} um, dy = {dy:g} um\n")
+        sources.write("[power]\n")
+        for net in ("VDD", "VSS"):
+            dx, dy, _, points = feeds[worst[net][0]]
             listed = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points[net])
             sources.write(f"sources.{net} = [{listed}]\n")
 

@@ -1,4 +1,4 @@
-include = ["signoff/evt_tile.limits.toml", "signoff/evt_tile.coverage.toml"]
+include = ["signoff/evt_tile.limits.toml", "signoff/evt_tile.coverage.toml", "signoff/evt_tile.power.toml"]
 design = "design.json"
 
 [vars]
