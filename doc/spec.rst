@@ -155,6 +155,20 @@ All ``clk`` and ``cfg_clk`` flops are on 12 scan chains, stitched by placement a
 The reset synchronizers and the TAP are not. ``scan_mode`` clocks the ``cfg_clk`` domain from
 ``clk``, opens every clock gate and makes the resets controllable from ``rst_n``.
 
+Synthesis maps every flop to a plain LVT flop, and the floorplan script swaps each one outside
+the TAP and the reset synchronizers for the scan flop of the same drive. After placement the
+10,964 scan flops are sorted by height into 12 bands of equal count. Each chain runs east along
+the lower half of its band and back west along the upper half, so that both ends lie near the
+scan pins on the west edge. The chains hold 913 or 914 flops. The ASAP7 scan flop has only an
+inverted output, so each chain inverts its data once per flop, and a chain never ends on a
+synchronizer's first stage. The chain list is written to ``reports/scan_chains.tsv`` for the
+scan flush simulation.
+
+The clock domains are mixed along a chain without lockup latches. In shift mode ``cfg_clk``
+runs from ``clk`` and every gate is open, so the chains see one tree, and the hold of each shift
+path is mended at its scan input with delay cells of its own, which leaves the functional
+loads of each flop output alone.
+
 BIST runs with the core held. Its start, from the TAP or from AXI, drops every port's ready and
 credit and stops dispatch and fetch as a reset would. The controller drives every macro through
 the wrapper muxes at 900 MHz. Afterwards the core stays held until the next ``rst_n`` (R24 in the
@@ -163,7 +177,7 @@ design review), and BIST leaves every macro at zero.
 Timing budget
 -------------
 
-At SS, 0.63 V and 100 C the period is 1111 ps. Flops and clock buffers are LVT. A scan flop costs
+At SS, 0.63 V and 100 C the period is 1111 ps. Flops are LVT and clock buffers SLVT. A scan flop costs
 about 100 ps of clock-to-Q and setup with derate (97 ps from the SS Liberty before it).
 
 .. list-table::

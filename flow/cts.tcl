@@ -1,5 +1,6 @@
 set lib_corners {ss ff}
 source flow/common.tcl
+source flow/scan_repair.tcl
 read_db $out/4_scan.odb
 read_constraints $::env(SDC)
 source $platform/setRC.tcl
@@ -7,12 +8,6 @@ source $platform/setRC.tcl
 # The platform's clock wire estimate is 51 ohm/um. The tree is routed on M5 and above, so it is estimated as M5.
 set_wire_rc -clock -layer M5
 
-# scan_en is left free from here on, so that the shift paths from each QN to the next SI get hold repair. Its own fan-out
-# to every SE pin is timed in shift mode at 10 ns by sign-off, so its setup paths at 1111 ps are left out of repair here.
-proc free_scan_enable {} {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
-}
 free_scan_enable
 
 set block [ord::get_db_block]
@@ -196,7 +191,8 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+repair_scan_hold 10 8 -placement scan_hold
+repair_timing -hold -hold_margin 15
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,11 +1,10 @@
 set lib_corners {ss ff}
 source flow/common.tcl
+source flow/scan_repair.tcl
 read_db $out/5_cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
-# As in the tree stage, shift paths get hold repair and the scan enable's setup is left to shift mode.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+free_scan_enable
 source $platform/setRC.tcl
 
 # LAYERS
@@ -25,7 +24,8 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_scan_hold 5 4 -global_routing scan_hold_route
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/6_groute_congestion_repair.rpt
