@@ -159,19 +159,30 @@ proc bus {names} {
   return $pins
 }
 
-# Pins are spread evenly between two points of their edge, in the order given.
+# Pins are spread evenly between two points of their edge, in the order given, each on a track of its layer. A pin
+# is a stub of wire width, 0.384 um long into the die along the layer's direction.
 proc place_edge {edge layer pins from to} {
-  set die [[ord::get_db_block] getDieArea]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$edge eq "west"} {
+    lassign [$grid getGridPatternY 0] origin count pitch
+    set size {0.384 0.024}
+  } else {
+    lassign [$grid getGridPatternX 0] origin count pitch
+    set size {0.024 0.384}
+  }
   set step [expr {($to - $from) / max(1, [llength $pins] - 1)}]
   set position $from
   foreach pin $pins {
+    set track [expr {($origin + round(($position * $dbu - $origin) / $pitch) * $pitch) / double($dbu)}]
     switch $edge {
-      north { set location [list $position [expr {double([$die yMax]) / $dbu}]] }
-      south { set location [list $position 0] }
-      west { set location [list 0 $position] }
+      north { set location [list $track [expr {double([$die yMax]) / $dbu}]] }
+      south { set location [list $track 0] }
+      west { set location [list 0 $track] }
     }
-    place_pin -pin_name $pin -layer $layer -location $location -pin_size {0.024 0.384} -force_to_die_boundary
+    place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
     set position [expr {$position + $step}]
   }
 }
