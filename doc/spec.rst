@@ -119,6 +119,29 @@ The tile registers it at the pin and follows it, so its ``cfg_clk`` rises on the
 as the chip's. ``cfg_clk`` is defined as a generated clock on the gate's output, its tree is
 balanced to the ``clk`` mean, and the AXI ports are timed against it.
 
+Clock tree
+~~~~~~~~~~
+
+The clock enters on the west edge and drives the tree's root buffer. The tree is built by
+OpenROAD with SLVT buffers (root BUFx16f, branches BUFx4 to BUFx12f), with sinks clustered
+within 40 um and at most 16 to a leaf, and with the clock wires estimated as M5 (19 ohm/um,
+against the platform's 51 ohm/um average). The tree builder treats the roughly 400 clock gates
+from synthesis as sinks of a tree of their own and balances their subtrees against the free
+registers with delay buffers.
+
+Three steps follow the tree builder, in the tree stage of the flow:
+
+- Each SRAM clock pin loads 25 fF, as much as a whole leaf cluster. The SRAM pins are taken off
+  the clock before the tree is built. Afterwards each SRAM gets a leaf buffer of its own,
+  driven from the net above the register leaf nearest its clock pins, so it is clocked at the
+  depth of the registers around it.
+- The balancer puts a chain of about 20 delay buffers ahead of the divider's clock gate, which
+  would clock every ``cfg_clk`` register about 450 ps after the ``clk`` registers. The chain is
+  removed. The gate then takes its clock from one buffer level higher at a time while that
+  brings the ``cfg_clk`` mean arrival nearer the ``clk`` mean at SS.
+- The SDC is read again with the tree built, so the port budgets count from the mean arrival,
+  and timing is repaired at SS and FF together.
+
 ``rst_n`` is asserted asynchronously and released through a synchronizer for each of ``clk`` and
 ``cfg_clk``. Functional flops use synchronous reset, because the ASAP7 scan flop has no
 asynchronous reset. While a domain is in reset, every ready, valid and credit of its ports is held

@@ -49,10 +49,10 @@ reason = "no writable register field lies in bits 15 to 9"
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by placement after synthesis; the RTL has the scan ports with outputs tied low"
+reason = "scan chains are stitched by placement after synthesis, and the scan flop swap ties the test enable of every clock gate that synthesis inferred to scan_mode, where synthesis tied it low; the RTL has the scan ports with outputs tied low, and scan mode is tested by the scan flush simulation"
 
 # CROSSINGS
 [[crossing]]
