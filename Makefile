@@ -149,16 +149,20 @@ $(VIEWS)/evt_tile.gds: $(OUT)/6_final.gds
 	cp $< $@
 
 # CHECKS
-check-floorplan: $(OUT)/4_place.odb
-	ODB=$(OUT)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+check-floorplan: $(OUT)/4_scan.odb
+	ODB=$(OUT)/4_scan.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# A copy of the placed database with one macro mirrored to MX must fail the floorplan check.
-check-floorplan-fails: $(OUT)/4_place.odb
+# A copy of the stitched database with one macro mirrored to MX, and one with a forked scan chain, must each fail.
+check-floorplan-fails: $(OUT)/4_scan.odb
 	@mkdir -p $(OUT)/cases
-	ODB=$(OUT)/4_place.odb BAD=$(OUT)/cases/macro_mx.odb $(OPENROAD) tests/cases/macro_mx.tcl
+	ODB=$(OUT)/4_scan.odb BAD=$(OUT)/cases/macro_mx.odb $(OPENROAD) tests/cases/macro_mx.tcl
 	@if ODB=$(OUT)/cases/macro_mx.odb $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/cases/macro_mx.log 2>&1; then \
 	  echo "check_floorplan passed a macro in MX"; exit 1; fi
 	@grep "in MX, only R0 and MY are allowed" $(OUT)/cases/macro_mx.log
+	ODB=$(OUT)/4_scan.odb BAD=$(OUT)/cases/scan_fork.odb $(OPENROAD) tests/cases/scan_fork.tcl
+	@if ODB=$(OUT)/cases/scan_fork.odb $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/cases/scan_fork.log 2>&1; then \
+	  echo "check_floorplan passed a forked scan chain"; exit 1; fi
+	@grep "chain forks after" $(OUT)/cases/scan_fork.log
 
 # OWN PHYSICAL CHECKS
 # Each check reads ODB and ends on one PASS or FAIL line. The clock tree check estimates parasitics from placement

@@ -179,42 +179,81 @@ if {$scan_flops == 0} {
   fail "the netlist has no scan flops"
 }
 
-# Chains start at scan_in[k]. Once any is stitched, all twelve must be, and their lengths may differ by one flop at most.
-proc chain_length {net} {
-  set length 0
-  set visited {}
-  while {$net ne "NULL" && ![dict exists $visited [$net getName]]} {
-    dict set visited [$net getName] 1
-    set next "NULL"
+# Chains start at scan_in[k] and end at scan_out[k]. Once any is stitched, all twelve must be, and their lengths may
+# differ by one flop at most. Between two flops a chain may pass buffers and delay cells, and must reach exactly one SI.
+proc next_links {net} {
+  set inputs {}
+  set ports {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match SDFH* $master] && $pin eq "SI"} {
-        incr length
-        set next [[$inst findITerm QN] getNet]
-        break
-      }
-      if {[regexp {^(BUF|INV|HB)} $master]} {
-        set next [[$inst findITerm Y] getNet]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend inputs $inst
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
       }
     }
-    set net $next
   }
-  return $length
+  return [list $inputs $ports]
+}
+
+proc trace_chain {k} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm "scan_in\[$k\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    return {0 ""}
+  }
+  set net [$port getNet]
+  set length 0
+  set visited {}
+  while {1} {
+    lassign [next_links $net] inputs ports
+    if {[llength $inputs] > 1} {
+      fail "scan_in\[$k\] chain forks after $length flops into [llength $inputs] scan inputs"
+      return [list $length ""]
+    }
+    if {[llength $inputs] == 0} {
+      return [list $length [lsearch -inline -glob $ports scan_out*]]
+    }
+    set inst [lindex $inputs 0]
+    if {[dict exists $visited [$inst getName]]} {
+      fail "scan_in\[$k\] chain loops at [$inst getName]"
+      return [list $length ""]
+    }
+    dict set visited [$inst getName] 1
+    incr length
+    set net [[$inst findITerm QN] getNet]
+    set last $inst
+  }
 }
 
 set lengths {}
+set stitched 0
 for {set k 0} {$k < 12} {incr k} {
-  set port [$block findBTerm "scan_in\[$k\]"]
-  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
-  lappend lengths [expr {$net eq "NULL" ? 0 : [chain_length $net]}]
+  lassign [trace_chain $k] length end
+  lappend lengths $length
+  if {$length > 0} {
+    incr stitched
+    if {$end ne "scan_out\[$k\]"} {
+      fail "chain $k ends at '$end', not at scan_out\[$k\]"
+    }
+  }
 }
-if {[tcl::mathfunc::max {*}$lengths] == 0} {
+if {$stitched == 0} {
   puts "NOTE scan chains are not stitched yet, chain balance not checked"
 } elseif {[tcl::mathfunc::min {*}$lengths] == 0 || [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   fail "scan chain lengths $lengths are not 12 balanced chains"
+} elseif {[tcl::mathfunc::max {*}$lengths] * 12 < $scan_flops - 12} {
+  fail "the chains hold [tcl::mathfunc::max {*}$lengths] flops at most, so not all $scan_flops scan flops are on them"
+} else {
+  puts "scan chains: $lengths"
 }
 
 # RESULT

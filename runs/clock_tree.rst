@@ -1,0 +1,102 @@
+Clock tree and scan repair
+==========================
+
+These runs took the placed netlist of commit 90e8416 (same RTL and synthesis as the freeze)
+through scan stitching and the tree stage. The placement figures were the same as before
+(setup -14.0 ps, hold +9.9 ps, ideal clocks).
+
+Scan stitching
+--------------
+
+``make scan`` cut the 10,964 scan flops into 12 chains in 26 s::
+
+    [INFO FLW-0044] Stitched 10964 scan flops into 12 chains of 913 to 914.
+
+Tree, first attempts
+--------------------
+
+The first tree run stopped at once because the regfile macros have ``rclk`` and ``wclk`` and not
+``clk``. The second hung every SRAM on one leaf of the gate tree, 35 to 94 um away, because the
+search for leaves followed only buffers named ``clkbuf``, and the tree builder had split the
+clock into a tree for the clock gates (``clk``) and one for the registers (``clk_regs``)::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 414 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 2589 sinks.
+
+A probe of the tree alone (no repair) then gave these arrivals at SS, derated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - before
+     - after the fixes below
+   * - ``clk`` registers, 5th to 95th percentile
+     - 345 to 383 ps
+     - 346 to 383 ps
+   * - SRAM clock pins
+     - 425 to 437 ps (context store)
+     - 345 to 388 ps
+   * - ``cfg_clk`` registers
+     - 803 to 810 ps
+     - 0.9 ps of mean offset to ``clk``
+
+- An SRAM clock pin loads 25 fF, so a leaf buffer with two of them arrives 70 ps late. Each
+  SRAM now gets a leaf buffer of its own beside the nearest register leaf.
+- The latency balancer had put 21 delay buffers ahead of the divider's clock gate. They are
+  removed, and the gate is moved up the tree one level at a time::
+
+      [INFO FLW-0051] Removed 21 delay buffers ahead of the divider's clock gate.
+      [INFO FLW-0052] cfg_clk mean arrival is 36.7 ps after the clk mean.
+      [INFO FLW-0053] Divider gate clocked from clknet_leaf_0_clk, cfg_clk now 22.1 ps after the clk mean.
+      [INFO FLW-0053] Divider gate clocked from delaynet_46_clk, cfg_clk now 0.9 ps after the clk mean.
+
+Repair
+------
+
+The first full tree stage freed ``scan_en`` for hold repair and ended at -122.3 ps of setup.
+Two causes were read from the paths:
+
+- ``scan_en`` to every SE pin was timed at 1111 ps with 444 ps of input delay (-1447 ps before
+  repair). Its setup belongs to shift mode at 10 ns, so the flow leaves it, and the scan inputs,
+  out of setup repair.
+- Hold repair put 5,618 buffers of up to 180 ps on flop outputs, because the shift path from
+  each QN to the next SI is short. The BIST core hold flop then fed the port gating through a
+  hold buffer, 122 ps short at SS. Shift paths are now mended at the SI pin with delay cells of
+  their own, and hold repair may no longer break setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - setup SS
+     - hold SS
+     - hold FF
+     - TNS
+     - hold cells
+   * - first repair
+     - -122.3 ps
+     - +18.4 ps
+     - +10.7 ps
+     - -0.52 ns
+     - 5,618 buffers
+   * - SI delay cells, no setup break
+     - +8.1 ps
+     - +17.9 ps
+     - +10.3 ps
+     - 0
+     - 3,529 SI cells, 84 buffers
+
+Setup at FF was +215.2 ps. The stage took 18 minutes on 8 threads.
+
+Equivalence
+-----------
+
+``signoff run --only equiv`` on a copy of that database failed 6,465 of 11,076 registers. The
+scan swap ties the test enable of every clock gate inferred by synthesis to ``scan_mode``, where
+synthesis tied it low, so the two netlists differ while ``scan_mode`` is high. With
+``scan_mode`` held at 0 as well as ``scan_en`` under ``[[inserted]]``, equiv passed 6 of 6 items
+in 86 s. Scan mode is covered by the scan flush simulation instead.
+
+Not run on this database: timing sign-off (it needs routed wires), gate-level simulation and
+the own checks.
