@@ -195,15 +195,17 @@ check-utilization-fails: $(ODB)
 	  echo "check_utilization passed a core cut by a fifth"; exit 1; fi
 	@grep "of the core, above 60%" $(OUT)/cases/core_rows_cut.log
 
-# A copy with one lane flop clocked straight from the clk port must fail on skew.
+# A copy with one lane flop clocked straight from the clk port must fail on register path skew, with that flop in
+# the worst setup and the worst hold pair.
 check-clock-tree-fails: $(ODB)
 	@mkdir -p $(OUT)/cases
 	ODB=$(ODB) BAD=$(OUT)/cases/clock_sink_on_root.odb $(OPENROAD) tests/cases/clock_sink_on_root.tcl
 	@if CORNER=ss ODB=$(OUT)/cases/clock_sink_on_root.odb SPEF= $(OPENROAD) scripts/check_clock_tree.tcl \
 	    > $(OUT)/cases/clock_sink_on_root.log 2>&1; then \
 	  echo "check_clock_tree passed a flop clocked from the port"; exit 1; fi
-	@grep "clk has .* ps of clock skew at SS, above 25 ps" $(OUT)/cases/clock_sink_on_root.log
-	@grep "^clk  *setup skew .*g_lane\\[0\\]\\." $(OUT)/cases/clock_sink_on_root.log
+	@grep "clk has .* ps of setup skew on a register path at SS, above 25 ps" $(OUT)/cases/clock_sink_on_root.log
+	@grep "^clk  *setup  *skew .*g_lane\\[0\\]\\." $(OUT)/cases/clock_sink_on_root.log
+	@grep "^clk  *hold  *skew .*g_lane\\[0\\]\\." $(OUT)/cases/clock_sink_on_root.log
 
 # A copy with every cell that has an SLVT twin swapped to it must fail on the SLVT cap.
 check-vt-mix-fails: $(ODB)

@@ -36,8 +36,9 @@ set ::clock_tree_built 1
 read_constraints [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/evt_tile.func.sdc"}]
 
 # SKEW BOUND
-# The timing budget of the specification allots 25 ps to clock skew and 12 ps to clock OCV, as separate items. The
-# derates are taken off here, so every latency below is nominal and the skew is held to the 25 ps alone, at both corners.
+# The timing budget of the specification allots 25 ps to clock skew between the registers of a path and 12 ps to clock
+# OCV, as separate items. The derates are taken off here, so every latency below is nominal and the skew of each
+# register path is held to the 25 ps alone, at both corners.
 set skew_bound 25.0
 unset_timing_derate
 
@@ -97,7 +98,7 @@ proc walk_network {net stops} {
   return [list $repeaters $gates $widest]
 }
 
-set clock_names {clk cfg_clk}
+set clock_names {clk cfg_clk tck}
 set source_nets {}
 foreach name $clock_names {
   set clock [get_clocks -quiet $name]
@@ -139,34 +140,63 @@ dict for {name nets} $source_nets {
 }
 
 # LATENCY
-# The latency of a sink is the late arrival of its rising clock edge less the time of the source edge that caused it.
-proc latency {pin clock} {
+# A sink's latency is the late arrival of its active clock edge less the time of the source edge that caused it. The
+# arrival of a generated clock already counts its master's path up to the clock gate.
+proc active_edge {pin} {
   set vertex [lindex [$pin vertices] 0]
-  set latest ""
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> name mark] || $name ne $clock} continue
-    set edge [expr {$mark eq "^" ? "rise" : "fall"}]
-    set time [expr {[$path arrival] - [[sta::find_clock $name] time $edge]}]
-    if {$latest eq "" || $time > $latest} {
-      set latest $time
+  set active ""
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] in {"Reg Clk to Q" setup hold}} {
+      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+      break
     }
   }
-  $paths finish
+  $edges finish
+  return $active
+}
+
+set latencies {}
+proc latency {pin clock {edge ""}} {
+  set key [list [get_full_name $pin] $clock]
+  if {[dict exists $::latencies $key]} {
+    return [dict get $::latencies $key]
+  }
+  if {$edge eq ""} {
+    set edge [active_edge $pin]
+  }
+  set latest ""
+  if {$edge ne ""} {
+    set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> name mark] || $name ne $clock} continue
+      set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+      set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $name] time $source_edge]}]]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+    $paths finish
+  }
+  dict set ::latencies $key $latest
   return $latest
 }
 
+proc percentile {sorted fraction} {
+  set index [expr {max(0, int(ceil($fraction * [llength $sorted])) - 1)}]
+  return [lindex $sorted $index]
+}
+
 proc summary {values} {
-  if {![llength $values]} {
-    return [list 0 0.0 0.0 0.0]
-  }
+  set sorted [lsort -real $values]
   set sum 0.0
-  foreach value $values {
+  foreach value $sorted {
     set sum [expr {$sum + $value}]
   }
-  return [list [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
-    [expr {$sum / [llength $values]}]]
+  return [list [llength $sorted] [lindex $sorted 0] [percentile $sorted 0.05] [expr {$sum / [llength $sorted]}] \
+    [percentile $sorted 0.95] [lindex $sorted end]]
 }
 
 # A register behind the clock gate of a generated clock is counted under that clock alone.
@@ -180,22 +210,44 @@ foreach name [dict keys $source_nets] {
   }
 }
 
-# OpenSTA counts a generated clock's sinks from its source pin. The master's latency up to that pin, which
-# report_clock_latency gives as the generated clock's source latency, is added to them.
+# The write clock of a register file has checks and no output arc, so OpenSTA lists it among no register's clock pins.
+# Every SRAM clock pin is placed under the clock that reaches it, a generated clock first.
+set generated_first {}
+foreach name [dict keys $source_nets] {
+  if {[get_property [get_clocks $name] is_generated]} {
+    set generated_first [linsert $generated_first 0 $name]
+  } else {
+    lappend generated_first $name
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      violation "OpenSTA has no pin [$inst getName]/[[$iterm getMTerm] getName]"
+      continue
+    }
+    set key [get_full_name $pin]
+    if {[dict exists $sinks $key]} continue
+    foreach name $generated_first {
+      if {[latency $pin $name] ne ""} {
+        dict set sinks $key [list $name $pin]
+        break
+      }
+    }
+    if {![dict exists $sinks $key]} {
+      violation "the SRAM clock pin $key is clocked by none of [dict keys $source_nets]"
+    }
+  }
+}
+
+puts [format "%-8s %-9s %5s %7s %7s %7s %7s %7s  latency in ps" clock sinks count min p5 mean p95 max]
 foreach name [dict keys $source_nets] {
   set registers {}
   set macros {}
-  set missing 0
-  set insertion 0.0
-  if {[get_property [get_clocks $name] is_generated]} {
-    utl::redirectStringBegin
-    report_clock_latency -clocks $name -digits 1
-    set report [utl::redirectStringEnd]
-    if {![regexp {rise -> rise\s+min\s+max\s+(-?[\d.]+)\s+(-?[\d.]+) source latency} $report -> early insertion]} {
-      violation "report_clock_latency gives no source latency for $name"
-    }
-    puts [format "%-8s latency of its master clock at its source %.1f ps" $name $insertion]
-  }
+  set missing {}
   dict for {key entry} $sinks {
     lassign $entry owner pin
     if {$owner ne $name} continue
@@ -203,74 +255,181 @@ foreach name [dict keys $source_nets] {
     if {[is_gate $master]} continue
     set value [latency $pin $name]
     if {$value eq ""} {
-      incr missing
-      continue
-    }
-    set value [expr {$insertion + [sta::time_sta_ui $value]}]
-    if {[$master isBlock]} {
+      lappend missing $key
+    } elseif {[$master isBlock]} {
       lappend macros $value
     } else {
       lappend registers $value
     }
   }
-  if {$missing} {
-    violation "$missing clock pins of $name have no propagated arrival"
+  if {[llength $missing]} {
+    violation "[llength $missing] clock pins of $name have no propagated arrival, first [lindex $missing 0]"
   }
-  lassign [summary $registers] register_count register_min register_max register_mean
-  lassign [summary $macros] macro_count macro_min macro_max macro_mean
-  puts [format "%-8s registers %5d: latency min %6.1f max %6.1f mean %6.1f ps" \
-    $name $register_count $register_min $register_max $register_mean]
-  if {$macro_count} {
-    puts [format "%-8s macros    %5d: latency min %6.1f max %6.1f mean %6.1f ps" \
-      $name $macro_count $macro_min $macro_max $macro_mean]
-  } else {
-    puts [format "%-8s macros        0" $name]
-  }
-  if {$register_count == 0} {
+  if {![llength $registers]} {
     violation "$name reaches no register"
     continue
   }
+  puts [format "%-8s %-9s %5d %7.1f %7.1f %7.1f %7.1f %7.1f" $name registers {*}[summary $registers]]
+  if {[llength $macros]} {
+    puts [format "%-8s %-9s %5d %7.1f %7.1f %7.1f %7.1f %7.1f" $name SRAMs {*}[summary $macros]]
+  } else {
+    puts [format "%-8s %-9s %5d" $name SRAMs 0]
+  }
   set all [concat $registers $macros]
-  set spread [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
-  puts [format "%-8s spread over all sinks %.1f ps" $name $spread]
+  puts [format "%-8s spread over every sink %.1f ps" $name [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
 }
 
-# SKEW ON TIMED PATHS
-# OpenSTA's skew is the largest difference between the launching and the capturing clock pin of a timed path, clock
-# gates included, with the clock uncertainty added. The skew here is its latency and CRPR lines, without uncertainty.
-# Hold skew is reported, and only setup skew has a line in the budget.
-proc path_skews {check} {
-  utl::redirectStringBegin
-  report_clock_skew -$check -digits 1
-  set report [utl::redirectStringEnd]
-  set current ""
-  set skews {}
-  foreach line [split $report \n] {
-    if {[regexp {^Clock (\S+)$} $line -> current]} {
-      dict set skews $current {}
-    } elseif {$current ne "" && [regexp {^\s*(-?[\d.]+) (source latency|target latency|CRPR)\M ?(\S*)} $line -> value item pin]} {
-      dict set skews $current $item [list $value $pin]
+# SKEW ON REGISTER PATHS
+# The skew of a path is its capture latency less its launch latency, both from the table above. It is taken on the
+# worst setup path and the worst hold path of every endpoint. Paths from or to a port are left out, and so are paths
+# between clocks of different ports, which the constraints bound without clock latency. A path that ends on a clock
+# gate is a gating check, which the sign-off gating slack times, so it is listed apart.
+proc clock_root {name} {
+  set clock [sta::find_clock $name]
+  set source [lindex [$clock sources] 0]
+  if {![$clock is_generated]} {
+    return [get_full_name $source]
+  }
+  set inputs {}
+  set edges [[lindex [$source vertices] 0] in_edge_iterator]
+  while {[$edges has_next]} {
+    lappend inputs [[$edges next] from_pin]
+  }
+  $edges finish
+  foreach input $inputs {
+    foreach other [all_clocks] {
+      set other_name [get_name $other]
+      if {$other_name ne $name && [latency $input $other_name rise] ne ""} {
+        return [clock_root $other_name]
+      }
     }
   }
-  return $skews
+  return ""
 }
 
-foreach check {setup hold} {
-  set skews [path_skews $check]
-  foreach name [dict keys $source_nets] {
-    if {![dict exists $skews $name] || [dict size [dict get $skews $name]] != 3} {
-      violation "report_clock_skew -$check gives no launch, capture and CRPR lines for $name"
+set roots {}
+foreach name [dict keys $source_nets] {
+  set root [clock_root $name]
+  if {$root eq ""} {
+    violation "no master clock reaches the source of $name"
+  }
+  dict set roots $name $root
+}
+
+proc launch_clock_pin {pin} {
+  set found ""
+  set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] eq "Reg Clk to Q"} {
+      set found [$edge from_pin]
+      break
+    }
+  }
+  $edges finish
+  return $found
+}
+
+set endpoint_count [sta::endpoint_count]
+set path_count [expr {max(20000, $endpoint_count)}]
+set counts {max 0 min 0 port 0 asynchronous 0}
+set pairs {}
+foreach delay {max min} {
+  foreach end [find_timing_paths -path_delay $delay -group_path_count $path_count -endpoint_path_count 1] {
+    dict incr counts $delay
+    set end_pin [$end pin]
+    set start [[$end path] start_path]
+    if {[$end_pin is_top_level_port] || [[$start pin] is_top_level_port]} {
+      dict incr counts port
       continue
     }
-    lassign [dict get $skews $name "source latency"] launch launch_pin
-    lassign [dict get $skews $name "target latency"] capture capture_pin
-    set crpr [lindex [dict get $skews $name CRPR] 0]
-    set skew [expr {$launch + $capture + $crpr}]
-    puts [format "%-8s %-5s skew %.1f ps from %s (%.1f) to %s (%.1f), CRPR %.1f" \
-      $name $check $skew $launch_pin $launch $capture_pin [expr {-$capture}] $crpr]
-    if {$check eq "setup" && abs($skew) > $skew_bound} {
-      violation [format "%s has %.1f ps of clock skew at %s, above %.0f ps" $name $skew [string toupper $corner] $skew_bound]
+    set launch_pin [launch_clock_pin [$start pin]]
+    set capture_path [$end target_clk_path]
+    if {$launch_pin eq "" || $capture_path eq "NULL"
+        || ![regexp {^\S+ \S+ \S+ (\S+) [v^] } [$start tag] -> launch_clock]} {
+      violation "the path to [get_full_name $end_pin] has no register clock pin at its start or end"
+      continue
     }
+    set capture_pin [$capture_path pin]
+    set capture_clock [get_name [$end target_clk]]
+    if {![dict exists $roots $launch_clock] || ![dict exists $roots $capture_clock]} {
+      violation "the path to [get_full_name $end_pin] is timed on $launch_clock and $capture_clock, not both checked here"
+      continue
+    }
+    if {[dict get $roots $launch_clock] ne [dict get $roots $capture_clock]} {
+      dict incr counts asynchronous
+      continue
+    }
+    set launch [latency $launch_pin $launch_clock]
+    set capture [latency $capture_pin $capture_clock]
+    if {$launch eq "" || $capture eq ""} {
+      violation "the path to [get_full_name $end_pin] has no clock latency at [get_full_name $launch_pin] or [get_full_name $capture_pin]"
+      continue
+    }
+    set kind register
+    if {[$end is_gated_clock] || [is_gate [[sta::sta_to_db_inst [$end_pin instance]] getMaster]]} {
+      set kind gating
+    }
+    dict set pairs [list [get_full_name $launch_pin] [get_full_name $capture_pin]] [list $kind $capture_clock $launch $capture]
+  }
+}
+puts [format "timing paths: worst setup path of %d and worst hold path of %d of %d endpoints, %d at ports and %d between asynchronous clocks left out" \
+  [dict get $counts max] [dict get $counts min] $endpoint_count [dict get $counts port] [dict get $counts asynchronous]]
+
+# Setup suffers when the launch is clocked after the capture, hold when the capture is.
+set worst {}
+set tally {}
+dict for {pair entry} $pairs {
+  lassign $pair launch_name capture_name
+  lassign $entry kind name launch capture
+  if {$kind eq "gating"} {
+    set skews [list gating [expr {$launch - $capture}]]
+  } else {
+    set skews [list setup [expr {$launch - $capture}] hold [expr {$capture - $launch}]]
+  }
+  foreach {check skew} $skews {
+    set key [list $check $name]
+    dict incr tally [list $key pairs]
+    if {$skew > $skew_bound} {
+      dict incr tally [list $key above]
+    }
+    if {![dict exists $worst $key] || $skew > [lindex [dict get $worst $key] 0]} {
+      dict set worst $key [list $skew $launch_name $launch $capture_name $capture]
+    }
+  }
+}
+
+proc skew_line {name check} {
+  set key [list $check $name]
+  lassign [dict get $::worst $key] skew launch_name launch capture_name capture
+  set above [expr {[dict exists $::tally [list $key above]] ? [dict get $::tally [list $key above]] : 0}]
+  puts [format "%-8s %-6s skew %6.1f ps, launch %s (%.1f), capture %s (%.1f), %d of %d pin pairs above %.0f ps" \
+    $name $check $skew $launch_name $launch $capture_name $capture $above [dict get $::tally [list $key pairs]] $::skew_bound]
+  return $skew
+}
+
+foreach name [dict keys $source_nets] {
+  foreach check {setup hold} {
+    if {![dict exists $worst [list $check $name]]} {
+      violation "no register path is captured by $name"
+      break
+    }
+    set skew [skew_line $name $check]
+    if {$skew > $skew_bound} {
+      violation [format "%s has %.1f ps of %s skew on a register path at %s, above %.0f ps" \
+        $name $skew $check [string toupper $corner] $skew_bound]
+    }
+  }
+}
+
+# GATING CHECKS
+# A clock gate stands at the top of its own subtree, so its clock pin leads the registers that launch into it. These
+# checks are timed by the gating slack of the sign-off and are listed for information.
+foreach name [dict keys $source_nets] {
+  if {[dict exists $worst [list gating $name]]} {
+    skew_line $name gating
+  } else {
+    puts [format "%-8s gating none" $name]
   }
 }
 

@@ -1,7 +1,7 @@
 read_db $::env(ODB)
 
 # Move the clock pin of one scan flop of lane 0 from its leaf of the tree onto the clk port's net. The flop is then
-# clocked with almost no insertion delay, and the clock tree check must fail on skew.
+# clocked with almost no insertion delay, so the register paths into it and out of it must fail the skew bound.
 set block [ord::get_db_block]
 set root [[$block findBTerm clk] getNet]
 set moved ""
