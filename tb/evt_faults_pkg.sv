@@ -9,18 +9,21 @@ package evt_faults_pkg;
   bit    stuck_value = 1'b0;
 
   // A flattened netlist names the instance with '/' between levels, or as one escaped name, so
-  // the path is reduced to plain dots before the compare.
+  // the path is reduced to plain dots before the compare. The writer of a flat netlist may also
+  // prefix that name (u_u_spm.u_bank1.u_macro in the sign-off gate simulation), so the path may
+  // follow an underscore as well as a dot.
   function automatic bit stuck_in(string path);
     string name;
-    string tail;
+    int start;
     name = "";
     for (int i = 0; i < path.len(); i++) begin
       if (path[i] == "/") name = {name, "."};
       else if (path[i] != "\\" && path[i] != " ") name = {name, path.substr(i, i)};
     end
-    tail = {".", stuck_macro};
-    if (stuck_macro == "" || name.len() < tail.len()) return 1'b0;
-    return name.substr(name.len() - tail.len(), name.len() - 1) == tail;
+    start = name.len() - stuck_macro.len();
+    if (stuck_macro == "" || start < 1) return 1'b0;
+    if (name[start - 1] != "." && name[start - 1] != "_") return 1'b0;
+    return name.substr(start, name.len() - 1) == stuck_macro;
   endfunction
 
 endpackage

@@ -26,6 +26,15 @@ interface evt_bench_if;
   logic cfg_div;                              // the chip's cfg_clk divider
   logic cfg_hold;                             // skips divider toggles to move the phase
 
+  // The tile takes rst_n and scan_mode from copies made here, not from the class's writes through
+  // the virtual interface. Verilator 5.046 leaves a net that depends on those writes alone at its
+  // starting value, and the netlist's scan bypass of the reset synchronizers is such a net.
+  logic rst_n_pin = 1'b0;
+  logic scan_mode_pin = 1'b0;
+
+  always @(rst_n) rst_n_pin <= rst_n;
+  always @(scan_mode) scan_mode_pin <= scan_mode;
+
   // DUT PORTS
   logic         msg_in_valid;
   logic         msg_in_ready;
@@ -2430,6 +2439,11 @@ class evt_bench;
     wait_cycles(2);
     bus.scan_mode = 1'b0;
     bus.checks_armed = 1'b1;
+
+    // scan_mode opens every clock gate, also those that synthesis infers. In a netlist with scan
+    // the generation then steps at every clk edge, so its value after scan mode is unknown.
+    bus.gen_predicted = 1'b0;
+    bus.gen_avoid_valid = 1'b0;
     release_reset(4);
     wait_release();
     configure(9'h0E6);
@@ -3503,7 +3517,7 @@ module evt_tile_tb;
 
   evt_tile dut (
     .clk            (bus.clk),
-    .rst_n          (bus.rst_n),
+    .rst_n          (bus.rst_n_pin),
     .cfg_phase      (bus.cfg_div),
     .msg_in_valid   (bus.msg_in_valid),
     .msg_in_ready   (bus.msg_in_ready),
@@ -3552,7 +3566,7 @@ module evt_tile_tb;
     .scan_in        (bus.scan_in),
     .scan_out       (bus.scan_out),
     .scan_en        (bus.scan_en),
-    .scan_mode      (bus.scan_mode)
+    .scan_mode      (bus.scan_mode_pin)
   );
 
   // CLOCKS
