@@ -21,7 +21,7 @@ LOGIC_LIBS := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,$(wi
 SYNTH_LIBS := $(patsubst $(LIB_DIR)/%.lib.gz,$(OUT)/lib/%.lib,$(LOGIC_LIBS)) $(OUT)/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 
-.PHONY: synth floorplan pdn place scan cts groute route final gds signoff place-gate check-floorplan check-floorplan-fails ci clean FORCE
+.PHONY: synth floorplan pdn place scan tree cts groute route final gds signoff place-gate check-floorplan check-floorplan-fails ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(OUT)/1_synth.v
@@ -30,6 +30,7 @@ pdn: $(OUT)/3_pdn.odb
 
 place: $(OUT)/4_place.odb
 scan: $(OUT)/4_scan.odb
+tree: $(OUT)/5_tree.odb
 cts: $(OUT)/5_cts.odb
 groute: $(OUT)/6_groute.odb
 route: $(OUT)/6_route.odb
@@ -57,6 +58,7 @@ $(eval $(call stamp,2_floorplan,flow/common.tcl flow/floorplan.tcl flow/scan.tcl
 $(eval $(call stamp,3_pdn,flow/common.tcl flow/grid.tcl $(PDN_TCL),))
 $(eval $(call stamp,4_place,flow/common.tcl flow/place.tcl $(wildcard constraints/*.sdc),$(SDC) $(PLACE_DENSITY)))
 $(eval $(call stamp,4_scan,flow/common.tcl flow/scan_stitch.tcl,))
+$(eval $(call stamp,5_tree,flow/common.tcl flow/scan_repair.tcl flow/tree.tcl $(wildcard constraints/*.sdc),$(SDC)))
 $(eval $(call stamp,5_cts,flow/common.tcl flow/scan_repair.tcl flow/cts.tcl $(wildcard constraints/*.sdc),$(SDC)))
 $(eval $(call stamp,6_groute,flow/common.tcl flow/scan_repair.tcl flow/groute.tcl $(wildcard constraints/*.sdc),$(SDC)))
 $(eval $(call stamp,6_route,flow/common.tcl flow/route.tcl,))
@@ -90,7 +92,10 @@ $(OUT)/4_place.odb: $(OUT)/4_place.inputs $(OUT)/3_pdn.odb
 $(OUT)/4_scan.odb: $(OUT)/4_scan.inputs $(OUT)/4_place.odb
 	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(OUT)/logs/4_scan.log
 
-$(OUT)/5_cts.odb: $(OUT)/5_cts.inputs $(OUT)/4_scan.odb
+$(OUT)/5_tree.odb: $(OUT)/5_tree.inputs $(OUT)/4_scan.odb
+	$(OPENROAD) flow/tree.tcl 2>&1 | tee $(OUT)/logs/5_tree.log
+
+$(OUT)/5_cts.odb: $(OUT)/5_cts.inputs $(OUT)/5_tree.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(OUT)/logs/5_cts.log
 	@cat $(OUT)/reports/5_cts_slack.txt
 
