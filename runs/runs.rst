@@ -1,9 +1,11 @@
 Runs
 ====
 
-One row per run that decided something. Setup and hold are at SS in functional mode with ideal
-clocks and 70 ps of setup uncertainty, until a clock tree exists. Overflow and DRC count come
-from global and detailed routing, which no run has reached yet.
+One row per run that decided something. Setup and hold are at SS in functional mode, with ideal
+clocks and 70 ps of setup uncertainty up to placement and with the built tree (30 ps) after it,
+where hold is also given at FF. Setup and hold after the tree are the flow's own figures with
+estimated wires, not sign-off's. No run has finished global routing yet, so there is no
+overflow or DRC count.
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +100,53 @@ from global and detailed routing, which no run has reached yet.
      - 
      - die 202.66 x 163.08 um
      - ir_estimate.rst
+   * - tree stage, first repair
+     - 041e19e
+     - clock tree and repair
+     - -122.3
+     - -0.52
+     - +10.7 (FF)
+     - 
+     - 
+     - 
+     - clock_tree.rst
+   * - tree stage, SI delay cells
+     - 294054f
+     - clock tree and repair
+     - +8.1
+     - 0
+     - +10.3 (FF)
+     - 
+     - 
+     - 
+     - clock_tree.rst
+   * - placement with pins on tracks
+     - ba48ac2
+     - detailed placement
+     - +1.6
+     - 0
+     - +9.9
+     - 
+     - 
+     - 53.0% at floorplan
+     - route.rst
+   * - tree stage on that placement
+     - ba48ac2
+     - clock tree and repair
+     - +9.0
+     - 0
+     - +8.0 (FF)
+     - 
+     - 
+     - 57.7% with taps
+     - route.rst
+   * - global route
+     - ba48ac2
+     - global route, stopped
+     - 
+     - 
+     - 
+     - not converged
+     - 
+     - 
+     - route.rst

@@ -1,0 +1,197 @@
+Pins, global route and the first full sign-off run
+==================================================
+
+West-edge pins
+--------------
+
+The first global route on the tree-stage database stopped in pin access::
+
+    [ERROR DRT-0074] No access point for PIN/axi_araddr[2].
+    Error: groute.tcl, 18 DRT-0074
+
+All 140 west pins failed. They were drawn 0.024 um wide and 0.384 um tall on M4, which is a
+horizontal layer, so no M4 track ran into them. Each pin is now a 0.384 um stub along its
+layer's direction, centred on a track (commit ba48ac2), and the flow was rebuilt from the
+floorplan. Pin access then found an access point for every pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - placed setup
+     - tree stage setup SS
+     - hold SS
+     - hold FF
+   * - 90e8416 placement, tree of 294054f
+     - -14.0 ps
+     - +8.1 ps
+     - +17.9 ps
+     - +10.3 ps
+   * - ba48ac2
+     - +1.6 ps
+     - +9.0 ps
+     - +18.4 ps
+     - +8.0 ps
+
+Global route does not converge
+------------------------------
+
+On the ba48ac2 tree-stage database, global routing ran its extra iterations for over 20 minutes
+(about two minutes each) without finishing, taking the non-default rules off clock nets
+between rounds (``GRT-0273``). The run was stopped. Three diagnostic runs on copies followed, with
+all non-default rules removed first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - adjustment M2-M3 / M4-M7
+     - result
+   * - one extra iteration, congestion allowed
+     - 0.35 / 0.25
+     - 34,112 overflows in 70 s, wire 1,240,232 um
+   * - 30 extra iterations
+     - 0.35 / 0.25
+     - stopped after 9 iterations, still congested
+   * - 30 extra iterations
+     - 0.20 / 0.20
+     - still congested after 14 iterations
+
+The report of the first of these::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              577077        241242           41.80%             5 /  1 / 162
+    M3              737426        527833           71.58%             1 /  7 / 19045
+    M4              691648        284720           41.17%             5 /  1 / 560
+    M5              703004        467408           66.49%             1 /  5 / 8429
+    M6              428914        131876           30.75%             4 /  1 / 829
+    M7              383037        216349           56.48%             0 /  5 / 5087
+    Total          3521106       1869428           53.09%            16 / 20 / 34112
+
+The overflow is vertical (22,739 of 24,267 in the report's regions), on M3, M5 and M7, while
+the horizontal layers stand at 31 to 42% of their capacity. Binned by 20 um, it lies in the lane
+band from x = 20 to 140 um and y = 60 to 110 um, under the context row, and in the 6 um
+channels between the context macros. The nets named in the regions are mostly the lanes',
+ingress's, fetch's, dispatch's and the context buses (``load_regs``, ``ctx_rdata``,
+``ctx_wdata``).
+
+.. image:: congestion_groute.png
+
+The picture shows that overflow over the die (red, brighter for more), drawn from the same
+report by ``scripts/congestion_png.py``.
+
+Reading of the cause: the context macros' pins face west into 6 um channels, and the load and
+write-back buses of both lanes run from there down into the lane register banks, all on the
+vertical layers. The global router also counts the reserved M7 tracks as free (M7 loses only
+18% of its capacity at an adjustment of 0.15), so M7's real capacity is lower than shown.
+
+Fixes for the next run, to be judged at global route:
+
+- Spread the lane band. Its cells are packed at the placement density of 0.60 while the east
+  and south-west are sparse, so padding on the lane cells or a lower density there takes
+  vertical demand per gcell down.
+- Give the vertical layers less adjustment than the horizontal ones, since the horizontal ones
+  are two-thirds empty.
+- Count the M7 reservation in the global router's capacity (an adjustment of one third on M7
+  in place of the obstruction's small effect), so that its overflow is real.
+- If those leave overflow, widen the channels of the context row or turn alternate macros to MY
+  so that pairs share one wider channel.
+
+Tree stage with one corner
+--------------------------
+
+A check of the tree with SS alone loaded found the ``cfg_clk`` mean about 50 ps after the
+``clk`` mean, where the tree stage had reported 0.9 ps with SS and FF loaded together. The tree
+now has a stage of its own with one corner (commit a003877). On the ba48ac2 placement it moves
+the divider gate two levels higher::
+
+    [INFO FLW-0053] Divider gate clocked from clknet_3_3__leaf_clk, cfg_clk now 31.7 ps after the clk mean.
+    [INFO FLW-0053] Divider gate clocked from clknet_2_1_0_clk, cfg_clk now 1.0 ps after the clk mean.
+
+That tree was not taken further than a repair run on a copy. The routing runs above used the
+tree of the older stage.
+
+Clock skew
+----------
+
+``make check-clock-tree`` on the ba48ac2 tree-stage database (registers and SRAM pins, derates
+off, the worst setup and hold path of every endpoint) fails the 25 ps budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clk insertion min / mean / max
+     - worst clk setup skew
+     - worst clk hold skew
+   * - SS
+     - 320.7 / 363.6 / 400.3 ps
+     - 71.6 ps
+     - 61.8 ps
+   * - FF
+     - 230.9 / 261.3 / 295.9 ps
+     - 61.2 ps
+     - 57.6 ps
+
+The spread comes from the clock gates' subtrees, which the tree builder balances with delay
+buffers in coarse steps. Timing repair sees this skew, so the flow's slack includes it.
+
+Utilization and Vt mix
+----------------------
+
+``scripts/check_utilization.tcl`` and ``scripts/check_vt_mix.tcl`` on the ba48ac2 tree-stage
+database (83,985 instances, 3,098 taps, 14 macros)::
+
+    utilization 57.5% without taps and fill, 57.7% with taps, 57.7% with taps, fill and decap
+    at floorplan 53.0% (target 53%), now +4.5 points, ceiling 60%
+    SLVT share 17.5% of 80873 cells, cap 32%
+
+Both pass. LVT is 23.1% of the cells and RVT 59.4%.
+
+First full sign-off run
+-----------------------
+
+``signoff run signoff/evt_tile.toml -j 6`` at commit a003877, with no routed database, took
+6.5 minutes::
+
+    SIGNOFF FAIL evt_tile (not signed off): 7 passed; failed: gatesim, equiv, rtl, structure,
+    crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners,
+    parasitics, slack, clocks, electrical, sdc, constrained, exceptions, record; not applicable:
+    frozen, rebuilt, levels, faults
+
+Lock, design, bench, coverage, mutants, size and goals passed. Every other check stopped on the
+missing ``build/flow-out/6_final.odb``, and corners and gatesim on the missing final netlist.
+Runs of single checks with ``--only`` on a copy of the tree-stage database of commit 294054f
+(placement of 90e8416), with the configuration of the commit named, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - time
+   * - gatesim (testbench of 29e9b8a)
+     - 24 of 24 items
+     - 483 s
+   * - equiv (ccdd308, scan_en and scan_mode held at 0)
+     - 6 of 6 items
+     - 86 s
+   * - rtl
+     - 7 of 7 items
+     - 714 s
+   * - crossings
+     - 12 of 12 items
+     - 160 s
+   * - structure
+     - 7 of 7 items
+     - 72 s
+   * - placement, macros, grid
+     - 4, 11 and 7 items
+     - 45 to 134 s
+   * - sdc, constrained, exceptions
+     - error: extraction found no routed net
+     -
+
+Not run on this tile: any timing, power, IR, routing, antenna, DRC or LVS check, the hand-off
+views, the M7 reservation check and the gate-level own checks on a final netlist. The scan flush,
+reset and BIST simulations passed on the stitched netlist of 4_scan.odb only.

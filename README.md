@@ -6,9 +6,9 @@ in arrival order, bound to one of 128 hardware threads, and run on in-order RV32
 from the first synthesis). Yield, send and memory requests are stores to a register window. The
 tile is one flat block, `evt_tile`, on ASAP7 at 900 MHz with 14 SRAM macros.
 
-![Placed tile, standard cells coloured by unit](runs/layout_place.png)
+![Tile after the clock tree stage, standard cells coloured by unit](runs/layout_cts.png)
 
-The picture shows the placement of commit 90e8416: the row of eleven 128x64 macros (context
+The picture shows the tree-stage database of commit ba48ac2: the row of eleven 128x64 macros (context
 store, event queue, operand buffer) under the ingress (orange) and egress (peach) band on the
 north edge, the two lanes (blue and pink) under the context row, fetch (green) to the south-west,
 the instruction cache and the two scratchpad banks (crossbar in blue between them) in the
@@ -17,51 +17,67 @@ and `scripts/layout_png.py`.
 
 ## Targets and results
 
-Figures from the placement of commit 90e8416 (`make place`, SS corner, ideal clocks, 70 ps of
-setup uncertainty, 5% derates) and the testbench on the same RTL. Run records are in `runs/`.
+The RTL is frozen at commit 90e8416 (see Status). Flow figures are the flow's own, at SS with
+5% derates and estimated wires, from the build of commit ba48ac2 (`make cts`), unless the row
+says otherwise. Sign-off has not timed a routed tile yet. Run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack at SS, placed | >= -55 ps (trial gate) | -14.0 ps (TNS -0.40 ns) | runs/timing.rst |
-| hold slack, placed, ideal clocks | >= 0 | +9.9 ps | runs/timing.rst |
+| setup slack at SS, after the tree | >= 0 | +9.0 ps, TNS 0 (flow estimate) | runs/route.rst |
+| global route overflow | 0 | 34,112, vertical (not converged) | runs/route.rst |
+| hold slack at FF, after the tree | >= 0 | +8.0 ps (flow estimate) | runs/route.rst |
+| placed setup slack at SS | >= -55 ps (trial gate) | +1.6 ps | runs/route.rst |
 | instructions per cycle per lane | >= 0.9411 | 0.9412 (FIGURE ipc 1.8824, FIGURE lanes 2) | testbench `+test=throughput` |
 | queue head to first issue | <= 6 cycles | 5 | testbench `+test=latency` |
-| placed instances | about 50,000 | 73,307 (3,098 taps), 71,500 cells at synthesis | runs/size.rst, runs/timing.rst |
-| utilization | 53% | 53.0% at floorplan, 53.7% placed | runs/timing.rst |
-| outline | 1.25:1, wide in x | die 205.04 x 164.97 um | runs/timing.rst |
-| SLVT share of cells | <= 32% | 20.7% at synthesis | runs/timing.rst |
-| static IR drop at virus power | <= 2.4% per rail | estimate 1.91% VDD, 1.96% VSS | runs/ir_estimate.rst |
+| coverage, lines and branches | >= 90% | 100% and 100%, with 3 exclusions | runs/coverage.rst |
+| placed instances | about 50,000 | 73,307 placed (3,098 taps), 83,985 after the tree | runs/size.rst |
+| utilization | 53% at the floorplan | 53.0% at floorplan, 57.7% after the tree (with taps) | runs/route.rst |
+| outline | 1.25:1, wide in x, fixed at freeze | die 205.038 x 164.970 um, core 200.718 x 160.650 um | doc/spec.rst |
+| SLVT share of cells | <= 32% | 17.5% after the tree | runs/route.rst |
+| clock skew on register paths | 25 ps (budget) | 71.6 ps setup, 61.8 ps hold at SS | runs/route.rst |
+| scan chains | 12, balanced | 12 of 913 to 914 flops, flush passes on the stitched netlist | runs/clock_tree.rst |
+| static IR drop at virus power | <= 2.4% per rail | estimate 1.90% VDD, 1.94% VSS | runs/ir_estimate.rst |
 | memory macros | 14 | 14 | |
 
-The IR figure is a grid-only estimate on the floorplan with an estimated power map, not a
-sign-off analysis. The macro timing views are typical only, so every slack above is an estimate
-until a routed, extracted run.
+The IR figure is a grid-only estimate with an estimated power map, not a sign-off analysis. The
+macro timing views are typical only, so every slack above is an estimate until a routed,
+extracted run.
 
 ## Status
 
-This is the trial netlist: specification, reference model, RTL, testbench, constraints and the
-flow through placement. Nothing is signed off.
+The RTL is frozen at commit 90e8416. The runs of the back end so far called for no RTL change:
+the gate-level failures were in the testbench, coverage found no unreachable RTL beyond three
+written exclusions, and crossings, structure and equivalence pass on the tree-stage netlist. Any
+later change to `rtl/` needs its reason from a report or a failing test.
+
+The flow runs by stage through the clock tree. Global routing has not converged (runs/route.rst),
+so there is no detailed route, GDS, hand-off view or full sign-off run yet, and nothing is
+signed off.
 
 Closed:
 
-- The testbench's twelve runs pass on the RTL, and `signoff run --only lock,design,bench,mutants`
-  passes (CI).
-- Placed setup slack at 900 MHz is inside the trial gate.
-- Early sign-off (`signoff run --early` on the placed database) has no failed item, and the
-  floorplan rules script passes.
+- `signoff run --only lock,design,bench,coverage,mutants` passes (CI), with coverage at 100% of
+  lines and branches.
+- On the tree-stage netlist: gatesim 24 of 24, equiv, crossings, structure, size, placement,
+  macros and grid pass (`signoff run --only` on a copy of that database).
+- Own checks written, each seen to fail on a bad input: floorplan and scan rules (chains traced
+  from scan_in to scan_out), utilization, Vt mix, clock skew and insertion delay, the M7
+  reservation, the scan flush through all 12 chains, unknown control outputs after reset
+  (Icarus) and memory BIST through the TAP on a netlist.
 
-Open:
+Open (signoff/pending lists each):
 
-- Scan chains are not stitched (the flops are scan flops), and there is no clock tree, routing,
-  GDS or full sign-off run.
-- Shift and BIST modes are checked by early sign-off only, without slack.
-- The lane count is 2, the nearest to the planned size, and the tile is still about 1.5 times
-  the planned 50,000 instances (runs/size.rst).
+- Global routing does not converge, so detailed routing, fill, GDS, hand-off views and the
+  timing, power, IR, DRC and LVS checks have not run on this tile.
+- Clock skew on register paths is 62 to 72 ps against the 25 ps budget.
+- Shift and BIST modes have no slack figure yet.
+- The tile is about 1.7 times the planned 50,000 instances after the tree (runs/size.rst).
 
 Known weaknesses:
 
 - One mutant of the first draws still survives (a line-buffer flag in fetch that stops the
-  next-line prefetch after a yield). No test catches it yet, and it has not been shown equivalent.
+  next-line prefetch after a yield). It changes port timing by a cycle in some runs, which the
+  specification does not fix, so no test catches it yet.
 - An intermittent `reset_core` failure (a read response's activation ran ahead of an earlier
   event of the same thread) was seen once with an intermediate fetch design and was not seen again
   on the final RTL over 300 seeds. Its cause was not found.
@@ -71,6 +87,13 @@ Known weaknesses:
   (doc/power.rst).
 - Three faults planted in the head-state logic were not caught by the testbench
   (runs/timing.rst).
+- `msg_out_head`, `msg_out_class`, `mem_req_head` and `tdo` have no reset and read X until their
+  first use in a four-state simulation. The specification allows it, and the reset check only
+  notes it.
+- The scan chains mix clock domains and gated branches without lockup latches. Their hold is
+  judged by timing, and the flush simulation checks only connection, order and inversion.
+- Verilator 5.046 kept one NAND of the reset synchronizer at its time-0 value in netlist
+  simulation. The testbench drives the DUT from copies of `rst_n` and `scan_mode` to avoid it.
 
 ## Use
 
@@ -82,9 +105,15 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/evt_tile.toml --only lock,design,bench,mutants`, the flow through
-placement (`make place`), `signoff run --early` on the placed database and the floorplan rules
-script.
+It runs `signoff run signoff/evt_tile.toml --only lock,design,bench,coverage,mutants`, the flow
+through placement (`make place`), `signoff run --early` on the placed database, scan stitching
+and the floorplan and scan rules script, with its bad inputs.
+
+`make signoff` builds the tile from the RTL to GDS and the hand-off views (`make views`: LEF
+abstract with the pin table, SPEF, netlist, SDC, SS and FF Liberty, GDS), then runs the sign-off
+command and every own check (`scripts/signoff.sh`). Stages are `make synth floorplan pdn place
+scan tree cts groute route final gds`, each saving its database in `build/flow-out`. Icarus
+Verilog is needed for the gate-level checks.
 
 ## Layout of the repository
 
