@@ -129,7 +129,8 @@ against the platform's 51 ohm/um average). The tree builder treats the roughly 4
 from synthesis as sinks of a tree of their own and balances their subtrees against the free
 registers with delay buffers.
 
-Three steps follow the tree builder, in the tree stage of the flow:
+Three steps follow the tree builder in the tree stage of the flow, which has the SS libraries
+alone loaded, because with two corners in one session the generated clock's latency mixes them:
 
 - Each SRAM clock pin loads 25 fF, as much as a whole leaf cluster. The SRAM pins are taken off
   the clock before the tree is built. Afterwards each SRAM gets a leaf buffer of its own,
@@ -139,8 +140,9 @@ Three steps follow the tree builder, in the tree stage of the flow:
   would clock every ``cfg_clk`` register about 450 ps after the ``clk`` registers. The chain is
   removed. The gate then takes its clock from one buffer level higher at a time while that
   brings the ``cfg_clk`` mean arrival nearer the ``clk`` mean at SS.
-- The SDC is read again with the tree built, so the port budgets count from the mean arrival,
-  and timing is repaired at SS and FF together.
+- The SDC is read again with the tree built, so the port budgets count from the mean arrival.
+
+The next stage repairs timing with SS and FF loaded together.
 
 ``rst_n`` is asserted asynchronously and released through a synchronizer for each of ``clk`` and
 ``cfg_clk``. Functional flops use synchronous reset, because the ASAP7 scan flop has no
