@@ -658,3 +658,7 @@ With ``scan_mode`` high, ``cfg_clk`` is ``clk``, every clock gate is open and th
 ``rst_n`` directly. Twelve chains run from ``scan_in[k]`` to ``scan_out[k]`` while ``scan_en`` is
 high, over every ``clk`` and ``cfg_clk`` flop apart from the reset synchronizers. The TAP is not on
 a chain. The chains' lengths and order are in the layout's scan report.
+
+No register holds its value in scan mode, since every clock gate is open, so the state after
+scan test is undefined until the next ``rst_n``. The generation, which reset does not clear, may
+have any value then.
