@@ -85,17 +85,44 @@ write-back buses of both lanes run from there down into the lane register banks,
 vertical layers. The global router also counts the reserved M7 tracks as free (M7 loses only
 18% of its capacity at an adjustment of 0.15), so M7's real capacity is lower than shown.
 
-Fixes for the next run, to be judged at global route:
+Spreading the lane band was tried first, at global route. The placement density was set to
+0.50 (the placer raised it to 0.54, its least legal value) in a separate build from the same
+floorplan (``make cts OUT=build/exp-dens PLACE_DENSITY=0.50``, commit 5a91a74, which also has
+the one-corner tree stage). The same one-iteration global route then gave:
 
-- Spread the lane band. Its cells are packed at the placement density of 0.60 while the east
-  and south-west are sparse, so padding on the lane cells or a lower density there takes
-  vertical demand per gcell down.
-- Give the vertical layers less adjustment than the horizontal ones, since the horizontal ones
-  are two-thirds empty.
-- Count the M7 reservation in the global router's capacity (an adjustment of one third on M7
-  in place of the obstruction's small effect), so that its overflow is real.
-- If those leave overflow, widen the channels of the context row or turn alternate macros to MY
-  so that pairs share one wider channel.
+.. list-table::
+   :header-rows: 1
+
+   * - placement density
+     - placed setup
+     - tree stage setup SS / hold FF
+     - M3 / M5 / M7 usage
+     - overflow
+     - wire
+   * - 0.60
+     - +1.6 ps
+     - +9.0 / +8.0 ps
+     - 71.6 / 66.5 / 56.5%
+     - 34,112
+     - 1,240,232 um
+   * - 0.54
+     - -43.4 ps
+     - +9.1 / +8.8 ps
+     - 80.8 / 72.8 / 61.2%
+     - 64,563
+     - 1,344,304 um
+
+Spreading made the vertical overflow nearly twice as large, so the demand is not local packing
+but the length of the vertical buses between the context row and the lanes. The next attempts,
+to be judged at global route in the same way:
+
+- Turn the bus horizontal, where M2, M4 and M6 stand at 31 to 42%. The context macros would
+  stand in a column against the west edge with their pins facing east, and the lanes' register
+  banks beside them, so that the load and write-back buses leave each macro along M4 and M6.
+- Count the M7 reservation in the global router's capacity (an adjustment of about one half on
+  M7 in place of the obstruction's small effect), so that the overflow it reports is real.
+- Give the vertical layers less adjustment than the horizontal ones only once the demand fits,
+  since a looser estimate alone moves the problem to the detailed router.
 
 Tree stage with one corner
 --------------------------

@@ -146,7 +146,17 @@ overflow or DRC count.
      - 
      - 
      - 
-     - not converged
+     - 34,112 (one iteration)
+     - 
+     - 
+     - route.rst
+   * - placement density 0.54, global route
+     - 5a91a74
+     - global route, one iteration
+     - -43.4 (placed)
+     - 
+     - +8.8 (FF, tree stage)
+     - 64,563
      - 
      - 
      - route.rst

@@ -50,9 +50,10 @@ the gate-level failures were in the testbench, coverage found no unreachable RTL
 written exclusions, and crossings, structure and equivalence pass on the tree-stage netlist. Any
 later change to `rtl/` needs its reason from a report or a failing test.
 
-The flow runs by stage through the clock tree. Global routing has not converged (runs/route.rst),
-so there is no detailed route, GDS, hand-off view or full sign-off run yet, and nothing is
-signed off.
+The flow runs by stage through the clock tree. Global routing has not converged: the overflow is
+on the vertical layers between the context row and the lanes, and spreading the placement made
+it worse (runs/route.rst). So there is no detailed route, GDS or hand-off view yet, the first full
+sign-off run stopped on the missing routed database, and nothing is signed off.
 
 Closed:
 
@@ -67,8 +68,9 @@ Closed:
 
 Open (signoff/pending lists each):
 
-- Global routing does not converge, so detailed routing, fill, GDS, hand-off views and the
-  timing, power, IR, DRC and LVS checks have not run on this tile.
+- Global routing does not converge (34,112 overflows, vertical), so detailed routing, fill, GDS,
+  hand-off views and the timing, power, IR, DRC and LVS checks have not run on this tile.
+  `make signoff` has not completed.
 - Clock skew on register paths is 62 to 72 ps against the 25 ps budget.
 - Shift and BIST modes have no slack figure yet.
 - The tile is about 1.7 times the planned 50,000 instances after the tree (runs/size.rst).
