@@ -55,9 +55,26 @@ all non-default rules removed first:
      - stopped after 9 iterations, still congested
    * - 30 extra iterations
      - 0.20 / 0.20
-     - still congested after 14 iterations
+     - no overflow after 23 iterations, 56 min 44 s, wire 1,360,476 um
 
-The report of the first of these::
+The last run converged::
+
+    M2              732121        334717           45.72%             0 /  0 /  0
+    M3              908925        633057           69.65%             0 /  0 /  0
+    M4              702991        315170           44.83%             0 /  0 /  0
+    M5              714836        439232           61.45%             0 /  0 /  0
+    M6              474824        152297           32.07%             0 /  0 /  0
+    M7              408562        157540           38.56%             0 /  0 /  0
+    Total          3942259       2032013           51.54%             0 /  0 /  0
+    [INFO GRT-0303] Global routing runtime = 00:56:44
+
+So the stage's layer adjustments were too tight for this tile rather than the demand too high for
+it. ``flow/groute.tcl`` now uses 0.2 on every layer and takes the tree's non-default rules off
+before routing (commit of this record). That stage has not been run again, no detailed route
+was started, and the timing repair on global routes is still to be seen. M3 at 70% of its
+derated capacity is the layer to watch in detailed routing.
+
+The report of the first, one-iteration run::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
     M2              577077        241242           41.80%             5 /  1 / 162
@@ -113,8 +130,9 @@ the one-corner tree stage). The same one-iteration global route then gave:
      - 1,344,304 um
 
 Spreading made the vertical overflow nearly twice as large, so the demand is not local packing
-but the length of the vertical buses between the context row and the lanes. The next attempts,
-to be judged at global route in the same way:
+but the length of the vertical buses between the context row and the lanes. If detailed routing
+does not close with the looser adjustment, the next attempts, to be judged at global route in
+the same way, are:
 
 - Turn the bus horizontal, where M2, M4 and M6 stand at 31 to 42%. The context macros would
   stand in a column against the west edge with their pins facing east, and the lanes' register

@@ -24,7 +24,7 @@ says otherwise. Sign-off has not timed a routed tile yet. Run records are in `ru
 | target | specification | measured | run |
 |---|---|---|---|
 | setup slack at SS, after the tree | >= 0 | +9.0 ps, TNS 0 (flow estimate) | runs/route.rst |
-| global route overflow | 0 | 34,112, vertical (not converged) | runs/route.rst |
+| global route overflow | 0 | 0 in a diagnostic run (adjustment 0.2, no clock wire rules); 34,112 with the first settings | runs/route.rst |
 | hold slack at FF, after the tree | >= 0 | +8.0 ps (flow estimate) | runs/route.rst |
 | placed setup slack at SS | >= -55 ps (trial gate) | +1.6 ps | runs/route.rst |
 | instructions per cycle per lane | >= 0.9411 | 0.9412 (FIGURE ipc 1.8824, FIGURE lanes 2) | testbench `+test=throughput` |
@@ -50,10 +50,12 @@ the gate-level failures were in the testbench, coverage found no unreachable RTL
 written exclusions, and crossings, structure and equivalence pass on the tree-stage netlist. Any
 later change to `rtl/` needs its reason from a report or a failing test.
 
-The flow runs by stage through the clock tree. Global routing has not converged: the overflow is
-on the vertical layers between the context row and the lanes, and spreading the placement made
-it worse (runs/route.rst). So there is no detailed route, GDS or hand-off view yet, the first full
-sign-off run stopped on the missing routed database, and nothing is signed off.
+The flow runs by stage through the clock tree. The global route stage as first written did not
+converge, with its overflow on the vertical layers between the context row and the lanes. A
+diagnostic run with looser layer adjustments and without the tree's wire rules converged in
+57 minutes, and the stage now uses those settings, but it has not been run again
+(runs/route.rst). So there is no detailed route, GDS or hand-off view yet, the first full sign-off
+run stopped on the missing routed database, and nothing is signed off.
 
 Closed:
 
@@ -68,8 +70,8 @@ Closed:
 
 Open (signoff/pending lists each):
 
-- Global routing does not converge (34,112 overflows, vertical), so detailed routing, fill, GDS,
-  hand-off views and the timing, power, IR, DRC and LVS checks have not run on this tile.
+- No routed database: the global route stage with its new settings, detailed routing, fill,
+  GDS, hand-off views and the timing, power, IR, DRC and LVS checks have not run on this tile.
   `make signoff` has not completed.
 - Clock skew on register paths is 62 to 72 ps against the 25 ps budget.
 - Shift and BIST modes have no slack figure yet.
