@@ -111,7 +111,9 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/evt_tile.toml --only lock,design,bench,coverage,mutants`, the flow
 through placement (`make place`), `signoff run --early` on the placed database, scan stitching
-and the floorplan and scan rules script, with its bad inputs.
+and the floorplan and scan rules script, with its bad inputs. A clean-clone run at commit
+a003877 with an empty HOME passed all six steps in 35 minutes (function 254 s, flow 1,566 s,
+early 232 s), against the 20-minute aim.
 
 `make signoff` builds the tile from the RTL to GDS and the hand-off views (`make views`: LEF
 abstract with the pin table, SPEF, netlist, SDC, SS and FF Liberty, GDS), then runs the sign-off
@@ -124,10 +126,11 @@ Verilog is needed for the gate-level checks.
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/` | the testbench, its reference model and the behavioural macro models |
+| `tb/` | the testbench, its reference model and the behavioural macro models; `tb/gls/` the gate-level benches |
 | `constraints/` | SDC by mode (func, shift, bist) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, unit interfaces, design review, power, integration notes |
 | `runs/` | run table and records |
-| `scripts/` | own checks and the CI driver |
+| `scripts/` | own checks, the gate-level simulation driver, the sign-off and CI drivers |
+| `tests/cases/` | bad inputs that each own check must fail on |
