@@ -101,7 +101,7 @@ Known weaknesses:
 
 ## Use
 
-Tools: `signoff` (the project's sign-off command), Yosys with read_slang, OpenROAD, Verilator,
+Tools: `signoff` (the project's sign-off command), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
 KLayout, GNU make, Python 3 with numpy, and the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME`.
 
