@@ -237,6 +237,19 @@ Runs of single checks with ``--only`` on a copy of the tree-stage database of co
      - error: extraction found no routed net
      -
 
+Gate-level own checks
+---------------------
+
+The netlist of the ba48ac2 tree-stage database, with its clock tree, 3,166 SI delay cells and hold
+buffers, was written with ``write_verilog`` and simulated in Icarus
+(``make check-scan-flush check-bist-gls check-reset-x NETLIST=build/gls/5_cts.v``)::
+
+    PASS scan_flush: 12 chains of 913 to 914 flops (10964 in all) flushed with 1956 bits each, 12520 bits compared, none wrong or unknown (376 s, build/gls/scan_flush.log)
+    PASS bist: 14 of 14 macros passed, BIST_STATUS 0x50000 read through the TAP, done seen 3094 clk cycles after the start, IDCODE 0x1e7e0001 (82 s, build/gls/bist.log)
+    PASS reset_x: 13 control outputs (16 bits) known in all 247 samples, 48 cycles in reset and 200 after, and 3 head and class outputs known while their valid is high (28 s, build/gls/reset_x.log)
+
+The simulations have no delays, so they check the chains' connection, order and inversion, the
+BIST path through the TAP and reset values, not timing.
+
 Not run on this tile: any timing, power, IR, routing, antenna, DRC or LVS check, the hand-off
-views, the M7 reservation check and the gate-level own checks on a final netlist. The scan flush,
-reset and BIST simulations passed on the stitched netlist of 4_scan.odb only.
+views, the M7 reservation check, and the gate-level own checks on a final routed netlist.

@@ -35,7 +35,7 @@ says otherwise. Sign-off has not timed a routed tile yet. Run records are in `ru
 | outline | 1.25:1, wide in x, fixed at freeze | die 205.038 x 164.970 um, core 200.718 x 160.650 um | doc/spec.rst |
 | SLVT share of cells | <= 32% | 17.5% after the tree | runs/route.rst |
 | clock skew on register paths | 25 ps (budget) | 71.6 ps setup, 61.8 ps hold at SS | runs/route.rst |
-| scan chains | 12, balanced | 12 of 913 to 914 flops, flush passes on the stitched netlist | runs/clock_tree.rst |
+| scan chains | 12, balanced | 12 of 913 to 914 flops, flush passes on the tree-stage netlist | runs/route.rst |
 | static IR drop at virus power | <= 2.4% per rail | estimate 1.90% VDD, 1.94% VSS | runs/ir_estimate.rst |
 | memory macros | 14 | 14 | |
 
@@ -62,7 +62,8 @@ Closed:
 - `signoff run --only lock,design,bench,coverage,mutants` passes (CI), with coverage at 100% of
   lines and branches.
 - On the tree-stage netlist: gatesim 24 of 24, equiv, crossings, structure, size, placement,
-  macros and grid pass (`signoff run --only` on a copy of that database).
+  macros and grid pass (`signoff run --only` on a copy of that database), and the scan flush
+  through all 12 chains, memory BIST through the TAP and the reset X check pass in Icarus.
 - Own checks written, each seen to fail on a bad input: floorplan and scan rules (chains traced
   from scan_in to scan_out), utilization, Vt mix, clock skew and insertion delay, the M7
   reservation, the scan flush through all 12 chains, unknown control outputs after reset
