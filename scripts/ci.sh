@@ -24,10 +24,29 @@ step() {
 }
 
 # FUNCTION
-step function signoff run signoff/evt_tile.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-function
+# The function checks need no layout, so they run beside the flow, on half the threads. A job that leaves no count
+# behind counts as failed.
+rm -f "$log_dir/function.count"
+(
+  step function signoff run signoff/evt_tile.toml --only lock,design,bench,coverage,mutants \
+    -j "$(( (threads + 1) / 2 ))" --out build/signoff/ci-function
+  echo "$passed $failed" > "$log_dir/function.count"
+) > "$log_dir/function.result" 2>&1 &
+function_job=$!
 
 # FLOW THROUGH PLACEMENT
 step flow make place NUM_THREADS="$threads"
+
+wait "$function_job"
+cat "$log_dir/function.result"
+if [ -f "$log_dir/function.count" ]; then
+  read -r function_passed function_failed < "$log_dir/function.count"
+  passed=$((passed + function_passed))
+  failed=$((failed + function_failed))
+else
+  failed=$((failed + 1))
+  echo "FAIL function: the job left no result"
+fi
 
 # PLACEMENT GATE
 # A miss whose row stands in signoff/pending is printed and not counted. A listed row whose gate now passes
