@@ -40,6 +40,21 @@ Physical
   the static drop budget is the 2.4% at virus power that it is signed off to. A chip level that
   adds its own drop must take it from the same 3% budget, because drops of the levels add.
 
+Views
+-----
+
+``make views`` writes the hand-off views from the final database into ``build/flow-out/views``.
+None has been built from a routed tile yet.
+
+- The LEF abstract closes every layer that the tile uses over the whole die, and leaves the
+  reserved M7 tracks open. Its pins keep the order of the floorplan, which
+  ``evt_tile.pins.txt`` lists with each pin's edge.
+- The SS and FF timing models are written one corner a session, from an SDC without the
+  input driving cell, so the top's own drivers are not counted twice. They carry no derate, so
+  the top applies its own, 10% on the tile's SRAM arcs as on every typical-only view.
+- The SPEF, netlist and SDC come from the same database. The SDC's port delays are referenced
+  to the registers' mean clock arrival at SS.
+
 Test
 ----
 
