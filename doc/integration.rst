@@ -51,7 +51,7 @@ None has been built from a routed tile yet.
   ``evt_tile.pins.txt`` lists with each pin's edge.
 - The SS and FF timing models are written one corner a session, from an SDC without the
   input driving cell, so the top's own drivers are not counted twice. They carry no derate, so
-  the top applies its own, 10% on the tile's SRAM arcs as on every typical-only view.
+  the top applies its own.
 - The SPEF, netlist and SDC come from the same database. The SDC's port delays are referenced
   to the registers' mean clock arrival at SS.
 
