@@ -112,9 +112,9 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/evt_tile.toml --only lock,design,bench,coverage,mutants`, the flow
 through placement (`make place`), `signoff run --early` on the placed database, scan stitching
-and the floorplan and scan rules script, with its bad inputs. A clean-clone run at commit
-a003877 with an empty HOME passed all six steps in 35 minutes (function 254 s, flow 1,566 s,
-early 232 s), against the 20-minute aim.
+and the floorplan and scan rules script, with its bad inputs. The function checks run beside
+the flow. A clean-clone run at commit c07beeb with an empty HOME passed all six steps in 26
+minutes (flow 1,351 s with function 400 s beside it, early 183 s), against the 20-minute aim.
 
 `make signoff` builds the tile from the RTL to GDS and the hand-off views (`make views`: LEF
 abstract with the pin table, SPEF, netlist, SDC, SS and FF Liberty, GDS), then runs the sign-off
