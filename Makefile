@@ -6,6 +6,10 @@ export OUT ?= build/flow-out
 export NUM_THREADS ?= 8
 # Detailed routing repeats exactly at one thread count, so it is pinned apart from the other stages.
 ROUTE_THREADS ?= 12
+# Detailed routing stops after this many rounds, violations or not. In this floorplan a round takes about 40 minutes
+# and the violations fall slowly (runs/route.rst), so the first full pass takes the routed database as it stands after
+# four rounds and lists its violations. Set it to 64 (the router's own default) to route to the end.
+export ROUTE_END_ITER ?= 4
 # ECO_REPAIR = 0 passes the routed database to the final stage unrepaired, with the misses reported.
 export ECO_REPAIR ?= 1
 export DESIGN_JSON ?= design.json
@@ -68,7 +72,7 @@ $(eval $(call stamp,5_tree,flow/common.tcl flow/scan_repair.tcl flow/tree.tcl $(
 $(eval $(call stamp,5_cts,flow/common.tcl flow/scan_repair.tcl flow/cts.tcl $(wildcard constraints/*.sdc),$(SDC)))
 $(eval $(call stamp,6_groute,flow/common.tcl flow/scan_repair.tcl flow/groute.tcl $(wildcard constraints/*.sdc),$(SDC)))
 $(eval $(call stamp,6_fill,flow/common.tcl flow/scan_repair.tcl flow/fill.tcl $(wildcard constraints/*.sdc),$(SDC)))
-$(eval $(call stamp,6_route,flow/common.tcl flow/route.tcl,$(ROUTE_THREADS)))
+$(eval $(call stamp,6_route,flow/common.tcl flow/route.tcl,$(ROUTE_THREADS) $(ROUTE_END_ITER)))
 $(eval $(call stamp,6_eco,flow/common.tcl flow/scan_repair.tcl flow/clock_balance.tcl flow/eco.tcl $(wildcard constraints/*.sdc),$(SDC) $(ROUTE_THREADS) $(ECO_REPAIR)))
 $(eval $(call stamp,6_final,flow/common.tcl flow/final.tcl,))
 $(eval $(call stamp,6_gds,,$(FLOW_HOME)))

@@ -6,10 +6,12 @@ if {![grt::have_routes]} {
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # DETAILED ROUTE
-# The seed is fixed, so a run at the same thread count repeats exactly.
+# The seed is fixed, so a run at the same thread count repeats exactly. ROUTE_END_ITER bounds the rounds; a database
+# that still has violations then goes on, and its violations stand in the DRC report and in the sign-off run.
 detailed_route \
   -output_drc $reports/6_route_drc.rpt \
   -or_seed 42 \
+  -droute_end_iter $::env(ROUTE_END_ITER) \
   -drc_report_iter_step 5 \
   -verbose 1
 
