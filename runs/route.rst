@@ -421,3 +421,196 @@ BIST path through the TAP and reset values, not timing.
 
 Not run on this tile: any timing, power, IR, routing, antenna, DRC or LVS check, the hand-off
 views, the M7 reservation check, and the gate-level own checks on a final routed netlist.
+
+Detailed route in five rounds
+-----------------------------
+
+The route stage now stops after ``ROUTE_END_ITER`` rounds (4, so rounds 0 to 4) and passes on
+what it has, with its violations in ``6_route_drc.rpt`` (commit ae86850). It ran on the filled
+database of 7f78974, the one that run 3 above had used, on 12 threads. Its first two rounds
+repeated run 3 exactly. Later rounds converged much faster than the first two had suggested::
+
+    [INFO DRT-0199]   Number of violations = 57584.
+    [INFO DRT-0199]   Number of violations = 19503.
+    [INFO DRT-0199]   Number of violations = 18410.
+    [INFO DRT-0199]   Number of violations = 1709.
+    [INFO DRT-0199]   Number of violations = 296.
+    [INFO DRT-0267] cpu time = 27:37:48, elapsed time = 02:29:49, memory = 29332.15 (MB), peak = 36413.17 (MB)
+
+The last round took 7.5 minutes. The router left 1,102,412 um of wire and 1,123,702 vias, and
+``check_antennas`` found no violation. The 296 violations that remain::
+
+    Viol/Layer          M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      7      0      2      0
+    EOL                  7      0     12      0      3      0      1
+    Metal Spacing        9      0     52      0      2      0      0
+    Recheck              8      0      6      0      2      0      0
+    Short               21      2     48      0      6      0      4
+    eolKeepOut          45      0     44      0      9      0      6
+
+Almost all of them lie in the lane band, between x = 20 and 75 um and y = 65 and 95 um, which is
+also where global routing had its overflow. The count fell sixfold in each of the last two
+rounds, which suggests that a few more short rounds would close the route, but that was not run.
+The bound of 4 was set so that this pass reached GDS within the session.
+
+.. image:: layout_route.png
+
+The picture shows the routed tile's M3 (red), M4 (green), M5 (orange), M6 (violet) and M7 (teal)
+from the GDS of this run, drawn by ``scripts/gds_png.py``. M7 carries most of the vertical
+wiring over the lane band.
+
+Extracted timing
+----------------
+
+The ECO stage ran with ``ECO_REPAIR=0`` and passed the routed database on. Its extraction
+(``6_eco_before.txt``) agrees with sign-off's to the picosecond on the worst setup path::
+
+    setup_ss_ps -253.9
+    hold_ss_ps -15.8
+    setup_ff_ps 199.5
+    hold_ff_ps -54.0
+    setup_tns_ps -107761.3
+    electrical_violations 3550
+    antenna_violations 0
+    [INFO FLW-0056] extracted leaves of clk, 1012: min 326.8, 5% 343.6, 50% 363.1, 95% 386.4, max 444.6 ps
+
+Setup is 93 ps and TNS 89 ns worse than the global-route estimate after fill. The worst path is
+still the event queue head to the instruction cache address. Most slew misses are the test
+enables of the clock gates (``SE``, 0.89 ns at SS), whose ``scan_mode`` net the flow holds by
+case analysis until the ECO stage frees it for repair.
+
+Vertical demand over the lane band
+----------------------------------
+
+Both the global overflow and the last detailed-route violations sit in the lane band, so the
+nets that cross it were counted on the filled database of 7f78974 (``scripts/net_boxes.tcl`` and
+``scripts/crossing_demand.py``). A net counts when its pin box crosses y = 85 um, is taller than
+15 um, and is centred between x = 20 and 115 um. The unit is the first level of the net's name,
+and nets that repair buffers made are counted as buffered::
+
+    3734 nets cross y = 85.0 um between x = 20.0 and 115.0 um (pin box taller than 15.0 um)
+       839  22.5%  buffered
+       677  18.1%  u_ingress
+       635  17.0%  g_lane[1].u_lane
+       578  15.5%  g_lane[0].u_lane
+       238   6.4%  u_fetch
+       160   4.3%  u_dispatch
+       140   3.7%  load_regs
+       138   3.7%  u_context_store
+
+That is about 39 crossing nets a micron, against 59 vertical tracks a micron on M3, M5 and the
+two thirds of M7 that signals may use, before any local wiring. The context buses that the
+floorplan was drawn around (``load_regs``, ``ctx_rdata``, ``ctx_wdata``) are only a few percent.
+Ingress is the largest single unit, although it belongs in the north band: a tenth of its cells
+stand at y = 35 um or lower, near the memory ports on the south edge, and the buses between its
+two halves cross the whole die. Egress is split the same way. The memory ports have 600 ps of
+external delay, so the placer keeps their first registers near the pins.
+
+A region that held ingress and egress in the north band during global placement was tried on the
+floorplan with the macros on their tracks (3 threads, both builds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - placed setup
+     - tree stage setup SS
+     - nets crossing y = 85 um
+   * - macros on tracks
+     - -14.0 ps
+     - +2.3 ps
+     - 3,810 (ingress 721)
+   * - the same, ingress and egress in the north band
+     - -233.4 ps (memory ports to egress, 110 endpoints)
+     - -39.2 ps
+     - 4,334 (ingress 515, context write data 264, event queue 242)
+
+The region moved ingress only partly and pushed the queue heads and the context write-back out
+of the band, so more nets crossed, and the memory ports' paths missed by 233 ps. It was
+dropped. A real cut in the crossing demand needs the memory ports' registers and the lanes'
+register files arranged against the data flow, which is a floorplan change to be judged at
+global route in the next build.
+
+First full sign-off run on a routed tile
+----------------------------------------
+
+``make eco final gds ECO_REPAIR=0`` took 6 minutes after the route, ``make views`` 13 minutes
+(abstract with 672 signal pins, SPEF, netlist, SDC, SS and FF Liberty written one corner a
+session, GDS), and ``signoff run signoff/evt_tile.toml -j 10 --record`` 52 minutes, on the
+database of ae86850::
+
+    SIGNOFF FAIL evt_tile (not signed off): 7 passed; failed: gatesim, equiv, rtl, structure,
+    crossings, placement, macros, grid, antenna, power, ir, corners, parasitics, sdc, constrained,
+    exceptions, record; open: routing, drc, lvs, slack, clocks, electrical; not applicable:
+    frozen, rebuilt, levels, faults
+
+Every check that failed failed only on its own pending row, because the check now passes and the
+row had to go. So lock, design, bench, coverage, mutants, size and goals pass, and so do gatesim
+(24 of 24 on the routed netlist), equiv, rtl, structure, crossings, placement, macros, grid,
+antenna, power, IR, corners, parasitics, sdc, constrained and exceptions. The rows were removed
+and the open ones rewritten with the run's figures. ``--record`` wrote ``runs/signoff.csv``
+(17 figures, among them 107.15 mW at virus load and 1,102,410 um of wire).
+
+.. list-table::
+   :header-rows: 1
+
+   * - open check
+     - items passed
+     - what fails
+   * - routing
+     - 4 of 33
+     - 68 shorts, 34,033 minimum-area and 15,548 corner-spacing markers, and spacing and end-of-line
+       markers in the lane band
+   * - drc
+     - 2 of 9
+     - V1.M2.EN.2 17,162, M3.S.6 2,364, M2.S.6 633, V1.S.3 16, M2.S.2 and M4.AUX.3 2 each, in 72 of
+       the die's 357 windows; 7 M2 shapes of the database missing from the GDS
+   * - lvs
+     - 5 of 7
+     - 24 shorts, the same 7 M2 shapes
+   * - slack
+     - 47 of 63
+     - setup -253.9 ps at SS in func and bist mode (2,224 endpoints), hold -54.0 ps at FF, memory
+       request outputs -53.7 ps, rst_n to ``axi_bvalid`` -209.5 ps in shift mode
+   * - clocks
+     - 21 of 30
+     - port registers of clk spread 71.3 ps (limit 55.6), 2 clock pins at 141.6 ps of slew
+   * - electrical
+     - 1 of 19
+     - 3,504 slew misses at SS (clock gate test enables on ``scan_mode``, 0.89 ns), 7 capacitance
+       misses on egress flops
+
+The minimum-area and corner-spacing markers are not in the router's own count of 296, so the
+router and sign-off's rule check disagree on those rules. Their cause was not looked into yet.
+The 7 missing M2 shapes were not explained either.
+
+The own checks ran on the same database (``scripts/signoff.sh`` steps, with the sign-off command
+left out since it had just run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan and scan rules
+     - pass
+   * - utilization
+     - pass: 57.5% without taps and fill (cells 11,222.2 um2, macros 7,303.3 um2), 53.0% at the
+       floorplan, ceiling 60%
+   * - Vt mix
+     - pass: SLVT 17.7% of 80,745 cells (LVT 23.0%, RVT 59.3%)
+   * - M7 reservation
+     - pass: 0 shapes on the 1,068 reserved tracks, no signal on M8 or M9
+   * - clock tree, with the views' SPEF
+     - fail: clk setup skew 140.1 ps, hold skew 97.2 ps at SS; insertion 311.2 to 459.8 ps
+       (p5 326.9, p95 386.5)
+   * - scan flush, 12 chains
+     - pass: 10,964 flops, 12,520 bits compared (345 s)
+   * - reset X
+     - pass: 13 control outputs known after reset (27 s)
+   * - memory BIST through the TAP
+     - pass: 14 of 14 macros, BIST_STATUS 0x50000 (75 s)
+
+The worst clock skew pair launches from an ingress flop whose leaf arrives at 459.8 ps, the
+leaf with the long wire already seen on global routes, against an ingress buffer flop at
+319.7 ps. The skew was 71.6 ps on the tree stage's estimated wires.

@@ -4,8 +4,8 @@ Runs
 One row per run that decided something. Setup and hold are at SS in functional mode, with ideal
 clocks and 70 ps of setup uncertainty up to placement and with the built tree (30 ps) after it,
 where hold is also given at FF. Setup and hold after the tree are the flow's own figures with
-estimated wires, not sign-off's. No run has finished global routing yet, so there is no
-overflow or DRC count.
+estimated wires, not sign-off's, up to global routing. Rows after detailed routing are extracted,
+and the DRC count is the router's own.
 
 .. list-table::
    :header-rows: 1
@@ -199,4 +199,14 @@ overflow or DRC count.
      - 
      - 58,494 after round 1
      - 
+     - route.rst
+   * - detailed route, 5 rounds (``ROUTE_END_ITER`` = 4), ECO passed through
+     - ae86850
+     - GDS, views and the full sign-off run
+     - -253.9 (extracted)
+     - -107.8
+     - -54.0 (FF)
+     - 0
+     - 296
+     - 11,222 + 7,303
      - route.rst
