@@ -116,6 +116,35 @@ dict for {k name} $row_names {
   put_macro $name [expr {$core_x0 + $k * $column + $channel}] $row_y R0
 }
 
+# MACRO PIN TRACKS
+# The 128x64 macros have 24 nm pins on M4 at their west edge, on a 144 nm pitch. Detailed routing reaches them only
+# when each pin lies on an M4 track and the macro's edge on an M5 track: with the pins between two M4 tracks it left
+# wdata_in[7] unvisited on every macro (DRT-0206), and with the edge 30 nm past an M5 track it found no path into
+# three macros (DRT-0255, runs/route.rst). Each macro moves east by whole sites until its edge lies on an M5 track
+# (at most 8 sites, since a site is 6 nm more than an M5 pitch), and up by less than an M4 pitch, onto the tracks.
+lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] m4_origin m4_count m4_pitch
+lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] m5_origin m5_count m5_pitch
+set site_dbu [expr {round($site_width * $dbu)}]
+dict for {k name} $row_names {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set steps 0
+  while {($x + $steps * $site_dbu - $m5_origin) % $m5_pitch != 0} {
+    incr steps
+    if {$steps > 8} {
+      utl::error FLW 26 "$name finds no M5 track within 8 sites."
+    }
+  }
+  set pin [[$inst findITerm {wdata_in[7]}] getBBox]
+  set y_offset [expr {(([$pin yMin] + [$pin yMax]) / 2 - $m4_origin) % $m4_pitch}]
+  set dy [expr {$y_offset == 0 ? 0 : $m4_pitch - $y_offset}]
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $steps * $site_dbu}] [expr {$y + $dy}]
+  $inst setPlacementStatus $status
+  utl::info FLW 27 [format "%s moved %d sites east and %d nm up, onto the M5 and M4 tracks." $name $steps $dy]
+}
+
 # MACRO CHECKS
 set macros {}
 foreach inst [$block getInsts] {
@@ -134,6 +163,20 @@ foreach inst $macros {
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     utl::error FLW 23 "[$inst getName] lies outside the core."
+  }
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+      set pin [$iterm getBBox]
+      if {[$pin dx] == 0 || [$pin xMin] != [$box xMin]} continue
+      if {(([$pin yMin] + [$pin yMax]) / 2 - $m4_origin) % $m4_pitch != 0} {
+        utl::error FLW 28 "[$inst getName]/[$mterm getName] lies off the M4 tracks."
+      }
+    }
+    if {([$box xMin] - $m5_origin) % $m5_pitch != 0} {
+      utl::error FLW 29 "[$inst getName] has its west edge off the M5 tracks."
+    }
   }
   foreach other $macros {
     if {$other eq $inst} continue
