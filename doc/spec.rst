@@ -281,7 +281,10 @@ utilization is higher, and the figure that is fixed is the outline.
      - 4,213
 
 Macro pins are on the left edge on M4, so no macro is rotated. Each stands upright as R0 or MY,
-with its pins toward the logic that uses it and a channel of about 6 um in front of them.
+with its pins toward the logic that uses it and a channel of about 6 um in front of them. The
+128x64 macros' pins are 24 nm squares on a 144 nm pitch, which the detailed router reaches only
+when each pin lies on an M4 track and the macro's west edge on an M5 track. Each of these macros
+therefore stands up to 8 sites east of its column's start and 24 nm above its row.
 
 - North: a logic band under the message pins holds ingress, egress and the queue heads. Below it
   the context row of eight macros spans about 115 um from the west (8 columns of 14.4 um), and
