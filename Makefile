@@ -6,10 +6,9 @@ export OUT ?= build/flow-out
 export NUM_THREADS ?= 8
 # Detailed routing repeats exactly at one thread count, so it is pinned apart from the other stages.
 ROUTE_THREADS ?= 12
-# Detailed routing stops after this many rounds, violations or not. In this floorplan a round takes about 40 minutes
-# and the violations fall slowly (runs/route.rst), so the first full pass takes the routed database as it stands after
-# four rounds and lists its violations. Set it to 64 (the router's own default) to route to the end.
-export ROUTE_END_ITER ?= 4
+# Detailed routing stops after this many rounds, violations or not. 64 is the router's own default. The first full
+# pass ran with 4, so that it reached GDS within a working session (runs/route.rst).
+export ROUTE_END_ITER ?= 64
 # ECO_REPAIR = 0 passes the routed database to the final stage unrepaired, with the misses reported.
 export ECO_REPAIR ?= 1
 export DESIGN_JSON ?= design.json

@@ -614,3 +614,34 @@ left out since it had just run):
 The worst clock skew pair launches from an ingress flop whose leaf arrives at 459.8 ps, the
 leaf with the long wire already seen on global routes, against an ingress buffer flop at
 319.7 ps. The skew was 71.6 ps on the tree stage's estimated wires.
+
+Macros on the tracks from the floorplan
+---------------------------------------
+
+The floorplan stage now moves each 128x64 macro east by whole sites until its west edge lies on
+an M5 track (0, 3 or 6 sites here) and 24 nm up, onto the M4 tracks, before the grid is built,
+and fails (``FLW-0028``, ``FLW-0029``) when a macro's pins or edge lie off the tracks. The fill
+stage no longer moves them (commit 88519b6). A copy of the script with the move left out stopped
+as it should::
+
+    [ERROR FLW-0028] u_context_store/g_ctx\[0\].u_ram/u_macro/rdata_out[0] lies off the M4 tracks.
+
+A build of that floorplan through fill, on 3 threads beside the route, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - placement
+     - setup -14.0 ps and ``signoff run --early`` 5 checks passed; on a 2-thread rebuild of the
+       placement the floorplan and scan rules were clean, and both of their bad inputs failed
+   * - tree stage
+     - setup +2.3 ps and hold +15.6 ps at SS, hold +6.4 ps at FF
+   * - global route
+     - no overflow after 11 rounds, 16 min 37 s; M3 63.2%, M5 55.3%
+   * - fill, global-route estimate
+     - setup -148.8 ps at SS, hold -66.2 ps at FF
+
+These figures come from 3 threads, so they do not repeat the 8-thread flow exactly. The routed
+tile above was built before this change.
