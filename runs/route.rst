@@ -526,7 +526,9 @@ floorplan with the macros on their tracks (3 threads, both builds):
      - 4,334 (ingress 515, context write data 264, event queue 242)
 
 The region moved ingress only partly and pushed the queue heads and the context write-back out
-of the band, so more nets crossed, and the memory ports' paths missed by 233 ps. It was
+of the band, so more nets crossed, and the memory ports' paths missed by 233 ps. Its global
+route was still removing overflow after 18 extra rounds (about 40 minutes on 3 threads), where
+the build without the region had finished after 11, and it was stopped there. The region was
 dropped. A real cut in the crossing demand needs the memory ports' registers and the lanes'
 register files arranged against the data flow, which is a floorplan change to be judged at
 global route in the next build.
@@ -645,3 +647,24 @@ A build of that floorplan through fill, on 3 threads beside the route, gave:
 
 These figures come from 3 threads, so they do not repeat the 8-thread flow exactly. The routed
 tile above was built before this change.
+
+Power and IR drop at virus load
+-------------------------------
+
+Sign-off's power and IR checks passed on the routed tile of ae86850 (second run, with the
+pending rows rewritten). Power at the virus load is 107.15 mW, with the macros' share only what
+their Liberty and the configuration give. The static drop, with the supplies held at the
+1,066 VDD and 1,040 VSS bump points under the pads::
+
+    VDD  Worstcase IR drop: 1.34e-02 V   Percentage drop  : 1.92 %
+    VSS  Worstcase IR drop: 1.32e-02 V   Percentage drop  : 1.89 %
+
+Both lie under the 2.4% limit, and match the grid-only estimate (1.90% and 1.94%,
+runs/ir_estimate.rst). No hot-spot work has been done. The maps show the worst drop in each
+1 um square, white for none and dark red for the worst, drawn from sign-off's
+``VDD.voltage.csv`` and ``VSS.voltage.csv`` by ``scripts/ir_map.py``. The worst drop lies in the
+north-west corner of the north band, between bumps.
+
+.. image:: ir_vdd.png
+
+.. image:: ir_vss.png
