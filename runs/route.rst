@@ -586,6 +586,14 @@ The minimum-area and corner-spacing markers are not in the router's own count of
 router and sign-off's rule check disagree on those rules. Their cause was not looked into yet.
 The 7 missing M2 shapes were not explained either.
 
+With the rows rewritten, a second run of the command on the same database (56 minutes) ended::
+
+    SIGNOFF OPEN evt_tile (not signed off): 23 passed; open: routing, drc, lvs, slack, clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The antenna check is not applicable there, since the kit has no antenna rules. The record check
+passed against ``runs/signoff.csv``.
+
 The own checks ran on the same database (``scripts/signoff.sh`` steps, with the sign-off command
 left out since it had just run):
 
@@ -615,7 +623,11 @@ left out since it had just run):
 
 The worst clock skew pair launches from an ingress flop whose leaf arrives at 459.8 ps, the
 leaf with the long wire already seen on global routes, against an ingress buffer flop at
-319.7 ps. The skew was 71.6 ps on the tree stage's estimated wires.
+319.7 ps. That leaf is a branch of an ingress clock gate: its buffer (BUFx12f, at x = 106.7,
+y = 106.4 um) drives 6 flops spread from y = 104 to 147 um, across the context row, because
+ingress is split between the north band and the memory ports. Delay buffers cannot mend a late
+leaf, so the next attempt must split such branches by place. The skew was 71.6 ps on the tree
+stage's estimated wires.
 
 Macros on the tracks from the floorplan
 ---------------------------------------
