@@ -6,87 +6,84 @@ in arrival order, bound to one of 128 hardware threads, and run on in-order RV32
 from the first synthesis). Yield, send and memory requests are stores to a register window. The
 tile is one flat block, `evt_tile`, on ASAP7 at 900 MHz with 14 SRAM macros.
 
-![Tile after the clock tree stage, standard cells coloured by unit](runs/layout_cts.png)
+![Routed tile, signal layers M3 to M7](runs/layout_route.png)
 
-The picture shows the tree-stage database of commit ba48ac2: the row of eleven 128x64 macros (context
-store, event queue, operand buffer) under the ingress (orange) and egress (peach) band on the
-north edge, the two lanes (blue and pink) under the context row, fetch (green) to the south-west,
-the instruction cache and the two scratchpad banks (crossbar in blue between them) in the
-south-east, and the thread manager (purple) in the east. It is drawn by `scripts/layout_dump.tcl`
-and `scripts/layout_png.py`.
+The picture shows the routed tile of commit ae86850, signal layers M3 (red) to M7 (teal), drawn
+from its GDS by `scripts/gds_png.py`. The row of eleven 128x64 macros (context store, event queue,
+operand buffer) stands under the north band of ingress and egress, the lanes fill the middle, and
+the instruction cache and the two scratchpad banks stand in the south-east. M7 carries most of the
+vertical wiring over the lane band.
 
 ## Targets and results
 
-The RTL is frozen at commit 90e8416 (see Status). Flow figures are the flow's own, at SS with
-5% derates and estimated wires. Tree-stage rows come from the one-corner tree stage on the
-placement of commit ba48ac2 (`make cts`, scripts of a003877), global-route rows from commit
-3939606, unless the row says otherwise. Sign-off has not timed a routed tile yet. Run records
-are in `runs/`.
+The RTL is frozen at commit 90e8416 (see Status). Routed figures come from the database of
+commit ae86850 (five rounds of detailed routing, ECO stage passed through unrepaired), timed by
+`signoff run` with extracted parasitics. Earlier rows name their run. Run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack at SS, after the tree | >= 0 | +11.2 ps, TNS 0 (flow estimate) | runs/route.rst |
-| hold slack at FF, after the tree | >= 0 | +8.7 ps (flow estimate) | runs/route.rst |
-| setup / hold slack on global routes | >= 0 | -161.1 ps at SS (TNS -18.5 ns) / -55.2 ps at FF, left to the ECO stage | runs/route.rst |
+| setup slack at SS, routed | >= 0 | -253.9 ps, 2,224 endpoints, TNS -107.6 ns (sign-off) | runs/route.rst |
+| hold slack at FF, routed | >= 0 | -54.0 ps, 394 endpoints (sign-off) | runs/route.rst |
+| setup / hold after the tree | >= 0 | +11.2 ps at SS / +8.7 ps at FF (flow estimate, a003877 scripts) | runs/route.rst |
 | global route overflow | 0 | 0 after 10 rounds (0.1 on M3 and M5, 0.2 elsewhere) | runs/route.rst |
-| detailed route violations | 0 | 49,196 after the first round; run not finished | runs/route.rst |
+| detailed route violations | 0 | 296 after 5 rounds, the flow's bound for this pass | runs/route.rst |
+| DRC and LVS | clean | open: 24 shorts, V1.M2.EN.2 and corner-spacing markers in the lane band | runs/route.rst |
 | placed setup slack at SS | >= -55 ps (trial gate) | +1.6 ps | runs/route.rst |
 | instructions per cycle per lane | >= 0.9411 | 0.9412 (FIGURE ipc 1.8824, FIGURE lanes 2) | testbench `+test=throughput` |
 | queue head to first issue | <= 6 cycles | 5 | testbench `+test=latency` |
 | coverage, lines and branches | >= 90% | 100% and 100%, with 3 exclusions | runs/coverage.rst |
-| placed instances | about 50,000 | 73,307 placed (3,098 taps), 83,985 after the tree | runs/size.rst |
-| utilization | 53% at the floorplan | 53.0% at floorplan, 57.7% after the tree (with taps) | runs/route.rst |
+| placed instances | about 50,000 | 80,745 cells, 3,098 taps and 14 macros routed | runs/size.rst |
+| utilization | 53% at the floorplan | 53.0% at the floorplan, 57.5% routed (without taps and fill) | runs/route.rst |
 | outline | 1.25:1, wide in x, fixed at freeze | die 205.038 x 164.970 um, core 200.718 x 160.650 um | doc/spec.rst |
-| SLVT share of cells | <= 32% | 17.5% after the tree | runs/route.rst |
-| clock skew on register paths | 25 ps (budget) | 71.6 ps setup, 61.8 ps hold at SS (ba48ac2 tree stage); leaf balance written, not yet run on a routed tile | runs/route.rst |
-| scan chains | 12, balanced | 12 of 913 to 914 flops, flush passes on the tree-stage netlist | runs/route.rst |
-| static IR drop at virus power | <= 2.4% per rail | estimate 1.90% VDD, 1.94% VSS | runs/ir_estimate.rst |
-| memory macros | 14 | 14 | |
+| SLVT share of cells | <= 32% | 17.7% routed | runs/route.rst |
+| clock skew on register paths | 25 ps (budget) | 140.1 ps setup, 97.2 ps hold at SS, routed and extracted | runs/route.rst |
+| scan chains | 12, balanced | 12 of 913 to 914 flops, flush passes on the routed netlist | runs/route.rst |
+| power at virus load | | 107.15 mW (sign-off, macros estimated) | runs/signoff.csv |
+| static IR drop at virus power | <= 2.4% per rail | 1.92% VDD, 1.89% VSS (sign-off, maps in runs/) | runs/route.rst |
+| memory macros | 14 | 14, BIST passes through the TAP on the routed netlist | runs/route.rst |
 
-The IR figure is a grid-only estimate with an estimated power map, not a sign-off analysis. The
-macro timing views are typical only, so every slack above is an estimate until a routed,
-extracted run.
+The macro timing views are typical only, so every slack above is an estimate, as are the power
+and IR drop figures of the macros.
 
 ## Status
 
 The RTL is frozen at commit 90e8416. The runs of the back end so far called for no RTL change:
 the gate-level failures were in the testbench, coverage found no unreachable RTL beyond three
-written exclusions, and crossings, structure and equivalence pass on the tree-stage netlist. Any
+written exclusions, and crossings, structure and equivalence pass on the routed netlist. Any
 later change to `rtl/` needs its reason from a report or a failing test.
 
-The flow runs by stage through global routing and fill. Global routing converges with no
-overflow in 10 rounds with 0.1 adjustment on the vertical M3 and M5. Repair on global routes
-was too slow in this congestion, so the misses on global-route wires (-161 ps setup, -55 ps hold
-at FF) are left to an ECO stage on extracted parasitics (`flow/eco.tcl`), which also balances
-the clock leaves (`flow/clock_balance.tcl`). Detailed routing first stopped at the pins of the
-128x64 macros, which the floorplan put off the M4 tracks and, for four of them, off the M5
-tracks. The fill stage now moves those macros onto the tracks. With that, detailed routing
-finished its first round with 49,196 violations, and its later rounds took about 40 minutes
-each and were still running when the session's work was landed (runs/route.rst). So there is
-no routed database, GDS or hand-off view yet, the ECO stage has run only on global-route
-parasitics, and nothing is signed off.
+The flow runs from the RTL to GDS and the hand-off views. In the first full pass (commit
+ae86850) detailed routing was stopped after five rounds with 296 violations, the ECO stage passed
+the routed tile on unrepaired, and `signoff run` ran every check in every mode. It ends SIGNOFF
+OPEN with 23 checks passed, so the tile is not signed off: routing, DRC, LVS, slack, clocks and
+electrical stay open, each listed in `signoff/pending` with its figures. `make signoff` has not
+yet run in one piece from a clean checkout.
 
 Closed:
 
-- `signoff run --only lock,design,bench,coverage,mutants` passes (CI), with coverage at 100% of
-  lines and branches.
-- On the tree-stage netlist: gatesim 24 of 24, equiv, crossings, structure, size, placement,
-  macros and grid pass (`signoff run --only` on a copy of that database), and the scan flush
-  through all 12 chains, memory BIST through the TAP and the reset X check pass in Icarus.
-- Own checks written, each seen to fail on a bad input: floorplan and scan rules (chains traced
-  from scan_in to scan_out), utilization, Vt mix, clock skew and insertion delay, the M7
-  reservation, the scan flush through all 12 chains, unknown control outputs after reset
-  (Icarus) and memory BIST through the TAP on a netlist.
+- `signoff run signoff/evt_tile.toml` on the routed tile passes lock, design, bench, coverage,
+  mutants, size, goals, record, gatesim (24 of 24), equiv, rtl, structure, crossings, placement,
+  macros, grid, power, IR, corners, parasitics, sdc, constrained and exceptions. The antenna check
+  does not apply, since the kit has no antenna rules.
+- On the routed netlist, the own checks for utilization, Vt mix, the M7 reservation, the scan
+  flush through all 12 chains, unknown control outputs after reset and memory BIST through the
+  TAP pass. Each own check was seen to fail on a bad input.
+- The hand-off views are built by `make views`: LEF abstract with the pin table, SPEF, netlist,
+  SDC, SS and FF Liberty written one corner a session, and GDS.
 
 Open (signoff/pending lists each):
 
-- No routed database: detailed routing has not finished, so GDS, hand-off views and the timing,
-  power, IR, DRC and LVS checks have not run on this tile. `make signoff` has not completed.
-- The macro moves onto the routing tracks are a step of the fill stage. They belong in the
-  floorplan stage.
-- Clock skew on register paths is 62 to 72 ps against the 25 ps budget.
-- Shift and BIST modes have no slack figure yet.
-- The tile is about 1.7 times the planned 50,000 instances after the tree (runs/size.rst).
+- Detailed routing must run to the end. The router's count fell from 57,584 to 296 over five
+  rounds, and sign-off's rule check still finds shorts, minimum-area and corner-spacing markers,
+  mostly in the lane band, where the vertical demand is highest (runs/route.rst).
+- Timing: -253.9 ps of setup at SS and -54.0 ps of hold at FF on extracted wires, and 3,504 slew
+  misses, chiefly the clock gates' test enables on `scan_mode`. The ECO stage repairs these, but
+  has run on the routed tile only as a trial.
+- Clock skew on register paths is 140 ps against the 25 ps budget, set by one ingress leaf with a
+  long wire and by early gated branches.
+- The floorplan stage now puts the 128x64 macros on the routing tracks itself. The routed tile was
+  built before that change, with the fill stage moving them.
+- The tile is about 1.6 times the planned 50,000 instances (runs/size.rst).
 
 Known weaknesses:
 
@@ -130,8 +127,12 @@ minutes (flow 1,351 s with function 400 s beside it, early 183 s), against the 2
 `make signoff` builds the tile from the RTL to GDS and the hand-off views (`make views`: LEF
 abstract with the pin table, SPEF, netlist, SDC, SS and FF Liberty, GDS), then runs the sign-off
 command and every own check (`scripts/signoff.sh`). Stages are `make synth floorplan pdn place
-scan tree cts groute fill route eco final gds`, each saving its database in `build/flow-out`. Icarus
-Verilog is needed for the gate-level checks.
+scan tree cts groute fill route eco final gds`, each saving its database in `build/flow-out`. A
+stage reruns when the content of its scripts or settings changes. `ROUTE_END_ITER` bounds the
+detailed router's rounds (default 64), and `ECO_REPAIR=0` passes the routed tile through the ECO
+stage unrepaired. Icarus Verilog is needed for the gate-level checks. On this machine the first
+pass took 2.5 hours in detailed routing (12 threads, 36 GB at its peak) and 52 minutes in the
+sign-off command (`-j 10`).
 
 ## Layout of the repository
 
