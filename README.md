@@ -83,7 +83,7 @@ Open (signoff/pending lists each):
   long wire and by early gated branches.
 - The floorplan stage now puts the 128x64 macros on the routing tracks itself. The routed tile was
   built before that change, with the fill stage moving them.
-- The tile is about 1.6 times the planned 50,000 instances (runs/size.rst).
+- The tile is about 1.7 times the planned 50,000 instances, taps included (runs/size.rst).
 
 Known weaknesses:
 
