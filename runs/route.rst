@@ -680,3 +680,42 @@ north-west corner of the north band, between bumps.
 .. image:: ir_vdd.png
 
 .. image:: ir_vss.png
+
+ECO stage with repair, trial
+----------------------------
+
+The ECO stage with repair (the flow's default, ``ECO_REPAIR=1``) ran as a trial on a copy of the
+routed database, on 6 threads beside the sign-off runs (``OUT=build/eco-trial``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - leaf balance, target 382.4 ps (90th percentile), 6 ps tolerance
+     - 854 early leaves in 4 rounds, 1,244 delay buffers; leaves 326.8 to 444.6 ps (p5 343.6,
+       p95 386.4) before, 376.5 to 444.6 ps (p5 378.0, p95 393.0) after
+   * - ``repair_design``, ``scan_mode`` freed
+     - 991 slew misses, 547 cells resized, 938 buffers
+   * - ``repair_timing -setup``
+     - 2,171 endpoints, TNS from -9.55 ns (after the steps above) to 0, worst +5.0 ps; 926 cells
+       resized (594 by Vt), 16 cloned, 65 pin swaps
+   * - scan hold
+     - 653 delay cells ahead of scan inputs in 4 rounds
+   * - ``repair_timing -hold``
+     - 232 endpoints from -54.0 ps to +5.0 ps, 394 buffers
+   * - rerouting
+     - wires of 8,254 new or changed nets taken out; the incremental global route took about
+       50 minutes on one thread
+
+The slacks after repair are read on the extraction from before the edits, where a new net has no
+parasitics, so they are optimistic until the stage extracts the rerouted tile.
+
+The detailed route of the trial had reached 20% of its first round after 25 minutes on 6 threads
+(29 GB), beside a CI run, and was stopped there, so the repaired tile was neither routed nor
+extracted, and its timing is not known. Two things follow for the next build. The incremental
+global route after repair is slow in this congestion, and the ECO's detailed route on thousands
+of changed nets costs about as much as a first route, so repair belongs before detailed routing
+as far as the global-route estimate allows. The leaf balance and the setup repair together took
+TNS from -107.8 ns to -9.6 ns before ``repair_timing`` started, which is the first sign that the
+leaf balance serves setup as well as skew.
