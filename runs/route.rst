@@ -716,6 +716,6 @@ The detailed route of the trial had reached 20% of its first round after 25 minu
 extracted, and its timing is not known. Two things follow for the next build. The incremental
 global route after repair is slow in this congestion, and the ECO's detailed route on thousands
 of changed nets costs about as much as a first route, so repair belongs before detailed routing
-as far as the global-route estimate allows. The leaf balance and the setup repair together took
+as far as the global-route estimate allows. The leaf balance and ``repair_design`` together took
 TNS from -107.8 ns to -9.6 ns before ``repair_timing`` started, which is the first sign that the
 leaf balance serves setup as well as skew.
