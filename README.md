@@ -77,8 +77,8 @@ Open (signoff/pending lists each):
   rounds, and sign-off's rule check still finds shorts, minimum-area and corner-spacing markers,
   mostly in the lane band, where the vertical demand is highest (runs/route.rst).
 - Timing: -253.9 ps of setup at SS and -54.0 ps of hold at FF on extracted wires, and 3,504 slew
-  misses, chiefly the clock gates' test enables on `scan_mode`. The ECO stage repairs these, but
-  has run on the routed tile only as a trial.
+  misses, chiefly the clock gates' test enables on `scan_mode`. The ECO stage repaired these in a
+  trial on the routed tile, whose detailed route of 8,254 changed nets was stopped unfinished.
 - Clock skew on register paths is 140 ps against the 25 ps budget, set by one ingress leaf with a
   long wire and by early gated branches.
 - The floorplan stage now puts the 128x64 macros on the routing tracks itself. The routed tile was
