@@ -28,7 +28,7 @@ commit ae86850 (five rounds of detailed routing, ECO stage passed through unrepa
 | global route overflow | 0 | 0 after 10 rounds (0.1 on M3 and M5, 0.2 elsewhere) | runs/route.rst |
 | detailed route violations | 0 | 296 after 5 rounds, the flow's bound for this pass | runs/route.rst |
 | DRC and LVS | clean | open: 24 shorts, V1.M2.EN.2 and corner-spacing markers in the lane band | runs/route.rst |
-| placed setup slack at SS | >= -55 ps (trial gate) | +1.6 ps | runs/route.rst |
+| placed setup slack at SS | >= -55 ps (trial gate) | -14.0 ps (floorplan with the macros on the tracks, CI run of 505bd13) | README, Use |
 | instructions per cycle per lane | >= 0.9411 | 0.9412 (FIGURE ipc 1.8824, FIGURE lanes 2) | testbench `+test=throughput` |
 | queue head to first issue | <= 6 cycles | 5 | testbench `+test=latency` |
 | coverage, lines and branches | >= 90% | 100% and 100%, with 3 exclusions | runs/coverage.rst |
@@ -121,8 +121,9 @@ The test command, which CI runs, is
 It runs `signoff run signoff/evt_tile.toml --only lock,design,bench,coverage,mutants`, the flow
 through placement (`make place`), `signoff run --early` on the placed database, scan stitching
 and the floorplan and scan rules script, with its bad inputs. The function checks run beside
-the flow. A clean-clone run at commit c07beeb with an empty HOME passed all six steps in 26
-minutes (flow 1,351 s with function 400 s beside it, early 183 s), against the 20-minute aim.
+the flow. A clean-clone run at commit 505bd13 with an empty HOME passed all six steps in 26
+minutes (flow 1,368 s with function 376 s beside it, early 168 s, placed setup -14.0 ps),
+against the 20-minute aim.
 
 `make signoff` builds the tile from the RTL to GDS and the hand-off views (`make views`: LEF
 abstract with the pin table, SPEF, netlist, SDC, SS and FF Liberty, GDS), then runs the sign-off
