@@ -427,8 +427,8 @@ Detailed route in five rounds
 
 The route stage now stops after ``ROUTE_END_ITER`` rounds (4, so rounds 0 to 4) and passes on
 what it has, with its violations in ``6_route_drc.rpt`` (commit ae86850). It ran on the filled
-database of 7f78974, the one that run 3 above had used, on 12 threads. Its first two rounds
-repeated run 3 exactly. Later rounds converged much faster than the first two had suggested::
+database of 7f78974, the one that run 3 above had used, on 12 threads. Its first round, and the
+part of the second that run 3 had reached, repeated run 3 exactly. Later rounds converged much faster than the first two had suggested::
 
     [INFO DRT-0199]   Number of violations = 57584.
     [INFO DRT-0199]   Number of violations = 19503.
@@ -449,8 +449,8 @@ The last round took 7.5 minutes. The router left 1,102,412 um of wire and 1,123,
     eolKeepOut          45      0     44      0      9      0      6
 
 Almost all of them lie in the lane band, between x = 20 and 75 um and y = 65 and 95 um, which is
-also where global routing had its overflow. The count fell sixfold in each of the last two
-rounds, which suggests that a few more short rounds would close the route, but that was not run.
+also where global routing had its overflow. The count fell by a factor of 6 to 11 in each of the
+last two rounds, which suggests that a few more short rounds would close the route, but that was not run.
 The bound of 4 was set so that this pass reached GDS within the session.
 
 .. image:: layout_route.png
