@@ -210,3 +210,13 @@ and the DRC count is the router's own.
      - 296
      - 11,222 + 7,303
      - route.rst
+   * - macros on the tracks from the floorplan, trial through fill (3 threads)
+     - 88519b6
+     - global route and fill
+     - -148.8 (global-route wires)
+     - -11.2
+     - -66.2 (FF)
+     - 0 after 11 rounds
+     - 
+     - 
+     - route.rst
