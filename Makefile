@@ -6,11 +6,14 @@ export OUT ?= build/flow-out
 export NUM_THREADS ?= 8
 # Detailed routing repeats exactly at one thread count, so it is pinned apart from the other stages.
 ROUTE_THREADS ?= 12
-# Detailed routing stops after this many rounds, violations or not. 64 is the router's own default. The first full
-# pass ran with 4, so that it reached GDS within a working session (runs/route.rst).
-export ROUTE_END_ITER ?= 64
-# ECO_REPAIR = 0 passes the routed database to the final stage unrepaired, with the misses reported.
-export ECO_REPAIR ?= 1
+# Detailed routing stops after this many rounds, violations or not (the router's own default is 64). On this tile the
+# first five rounds took 2 h 30 min at 12 threads and ended at 296 violations in the lane band (runs/route.rst), so
+# 8 rounds bound the run that `make signoff` makes from a clean checkout to one working session.
+export ROUTE_END_ITER ?= 8
+# ECO_REPAIR = 1 repairs the extracted routed tile in place; 0 passes it to the final stage unrepaired, with the misses
+# reported. The repair is off by default: its trial on the routed tile took wires off 8,254 nets, and the detailed
+# route that followed had done a fifth of its first round after 25 minutes (runs/route.rst).
+export ECO_REPAIR ?= 0
 export DESIGN_JSON ?= design.json
 export SDC ?= constraints/evt_tile.func.sdc
 export PDN_TCL ?= flow/pdn.tcl
@@ -319,7 +322,8 @@ ci:
 # SIGN-OFF
 # Builds the tile from the RTL to GDS and the hand-off views, then runs the sign-off command and the project's own
 # checks. Every check runs even after one fails.
-signoff: $(OUT)/6_final.gds views
+signoff: $(OUT)/6_final.gds
+	$(MAKE) -j4 views
 	scripts/signoff.sh
 
 clean:

@@ -27,7 +27,8 @@ foreach net [[ord::get_db_block] getNets] {
 # GLOBAL ROUTE
 # No repair follows here. On global routes each changed net is rerouted in the congested grid, and the first pass of
 # repair_design over 82,185 nets had not ended after 25 minutes. The tree stage leaves 10 ps of setup and 15 ps of
-# hold margin, and what routing takes of it is repaired on extracted parasitics in the ECO stage.
+# hold margin; what routing takes of it is reported on extracted parasitics in the ECO stage, and repaired
+# there with ECO_REPAIR = 1.
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/6_groute_congestion.rpt -verbose
 write_db $out/6_groute.odb

@@ -3,7 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads="${NUM_THREADS:-8}"
+# The sign-off command and the own checks run side by side: the command on most of the cores, the checks on the rest.
+threads="${SIGNOFF_THREADS:-11}"
+check_threads="${CHECK_THREADS:-4}"
 log_dir=build/signoff-logs
 mkdir -p "$log_dir"
 results=()
@@ -24,16 +26,24 @@ step() {
 
 # SIGN-OFF COMMAND
 # SIGNOFF OPEN exits 0 with every miss listed in signoff/pending, so the verdict line is read as well.
-step signoff signoff run signoff/evt_tile.toml -j "$threads" --out build/signoff/evt_tile
-verdict=$(tail -n 1 "$log_dir/signoff.log")
-echo "  $verdict"
+start=$SECONDS
+signoff run signoff/evt_tile.toml -j "$threads" --out build/signoff/evt_tile >"$log_dir/signoff.log" 2>&1 &
+signoff_pid=$!
 
 # OWN CHECKS
 # The clock tree is judged on the extracted SPEF of the hand-off views.
 for check in check-floorplan check-utilization check-vt-mix check-m7 check-clock-tree \
              check-scan-flush check-reset-x check-bist-gls; do
-  step "$check" make -s "$check" NUM_THREADS="$threads" CHECK_SPEF=build/flow-out/views/evt_tile.spef
+  step "$check" make -s "$check" NUM_THREADS="$check_threads" CHECK_SPEF=build/flow-out/views/evt_tile.spef
 done
+
+if wait "$signoff_pid"; then
+  results=("PASS signoff ($((SECONDS - start)) s)" "${results[@]}")
+else
+  failed=$((failed + 1))
+  results=("FAIL signoff ($((SECONDS - start)) s), see $log_dir/signoff.log" "${results[@]}")
+fi
+verdict=$(tail -n 1 "$log_dir/signoff.log")
 
 echo
 printf '%s\n' "${results[@]}"

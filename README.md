@@ -130,8 +130,10 @@ abstract with the pin table, SPEF, netlist, SDC, SS and FF Liberty, GDS), then r
 command and every own check (`scripts/signoff.sh`). Stages are `make synth floorplan pdn place
 scan tree cts groute fill route eco final gds`, each saving its database in `build/flow-out`. A
 stage reruns when the content of its scripts or settings changes. `ROUTE_END_ITER` bounds the
-detailed router's rounds (default 64), and `ECO_REPAIR=0` passes the routed tile through the ECO
-stage unrepaired. Icarus Verilog is needed for the gate-level checks. On this machine the first
+detailed router's rounds (default 8, the router's own is 64), and the ECO stage passes the routed
+tile on unrepaired unless `ECO_REPAIR=1` (its repair has run only as a trial, `runs/route.rst`).
+The sign-off command and the own checks run side by side (`SIGNOFF_THREADS`, default 11, and
+`CHECK_THREADS`, default 4). Icarus Verilog is needed for the gate-level checks. On this machine the first
 pass took 2.5 hours in detailed routing (12 threads, 36 GB at its peak) and 52 minutes in the
 sign-off command (`-j 10`).
 
