@@ -72,7 +72,7 @@ $(eval $(call stamp,4_place,flow/common.tcl flow/place.tcl $(wildcard constraint
 $(eval $(call stamp,4_scan,flow/common.tcl flow/scan_stitch.tcl,))
 $(eval $(call stamp,5_tree,flow/common.tcl flow/scan_repair.tcl flow/tree.tcl $(wildcard constraints/*.sdc),$(SDC)))
 $(eval $(call stamp,5_cts,flow/common.tcl flow/scan_repair.tcl flow/cts.tcl $(wildcard constraints/*.sdc),$(SDC)))
-$(eval $(call stamp,6_groute,flow/common.tcl flow/scan_repair.tcl flow/groute.tcl $(wildcard constraints/*.sdc),$(SDC)))
+$(eval $(call stamp,6_groute,flow/common.tcl flow/scan_repair.tcl flow/groute_repair.tcl flow/groute.tcl $(wildcard constraints/*.sdc),$(SDC)))
 $(eval $(call stamp,6_fill,flow/common.tcl flow/scan_repair.tcl flow/fill.tcl $(wildcard constraints/*.sdc),$(SDC)))
 $(eval $(call stamp,6_route,flow/common.tcl flow/route.tcl,$(ROUTE_THREADS) $(ROUTE_END_ITER)))
 $(eval $(call stamp,6_eco,flow/common.tcl flow/scan_repair.tcl flow/clock_balance.tcl flow/eco.tcl $(wildcard constraints/*.sdc),$(SDC) $(ROUTE_THREADS) $(ECO_REPAIR)))

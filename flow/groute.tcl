@@ -1,6 +1,7 @@
 set lib_corners {ss ff}
 source flow/common.tcl
 source flow/scan_repair.tcl
+source flow/groute_repair.tcl
 read_db $out/5_cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -24,11 +25,16 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# GLOBAL ROUTE
-# No repair follows here. On global routes each changed net is rerouted in the congested grid, and the first pass of
-# repair_design over 82,185 nets had not ended after 25 minutes. The tree stage leaves 10 ps of setup and 15 ps of
-# hold margin; what routing takes of it is reported on extracted parasitics in the ECO stage, and repaired
-# there with ECO_REPAIR = 1.
+# GLOBAL ROUTE AND REPAIR
+# The tree stage leaves 10 ps of setup and 15 ps of hold margin on placement parasitics. On global-route parasitics
+# setup misses by about 150 ps, so setup and hold are repaired here (flow/groute_repair.tcl) with 30 ps of setup and
+# 10 ps of hold margin, and what detailed routing takes after that is reported on extracted parasitics in the ECO
+# stage. repair_design does not run here: its first pass over 82,185 nets had not ended after 25 minutes.
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/6_groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+groute_slack_report $reports/6_groute_before_repair.txt
+repair_on_global_routes 30 10 10
+groute_slack_report $reports/6_groute_after_repair.txt
+report_design_area
 write_db $out/6_groute.odb

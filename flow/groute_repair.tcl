@@ -1,0 +1,73 @@
+# TIMING REPAIR ON GLOBAL ROUTES
+# Placement parasitics read the tile too fast: the tree stage meets setup, and the same database on global-route
+# parasitics misses it by about 150 ps at SS, on long paths whose wires detour around the lane band. The repair runs
+# here, before detailed routing, in the global router's incremental mode, so that each changed net is routed again at
+# once. Only new and resized cells move in legalisation.
+
+proc groute_slack_report {file_name} {
+  set file [open $file_name w]
+  foreach corner $::lib_corners {
+    puts $file [format "setup_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
+    puts $file [format "hold_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -min]]
+  }
+  puts $file [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  close $file
+  set file [open $file_name]
+  puts [read $file]
+  close $file
+}
+
+# Legalises the cells that the repair added or resized; every other placed cell stays where it is.
+proc legalize_changed_cells {masters} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# One pass: setup at both corners (SS binds), the scan inputs' hold with delay cells, then hold at both corners
+# (FF binds); the new cells are legalised and their nets routed. A second pass repairs the hold that legalisation and
+# the new routes took, and only runs when some is missing.
+proc repair_on_global_routes {setup_margin hold_margin scan_hold_margin} {
+  estimate_parasitics -global_routing
+  set masters [cell_masters]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
+  repair_scan_hold $scan_hold_margin 4 -global_routing groute_scan_hold
+  repair_timing -hold -hold_margin $hold_margin
+  legalize_changed_cells $masters
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  utl::info FLW 90 [format "After the first repair pass on global routes: setup %.1f ps, hold %.1f ps." \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+
+  if {[sta::worst_slack -min] < 0} {
+    set masters [cell_masters]
+    global_route -start_incremental
+    repair_scan_hold $scan_hold_margin 2 -global_routing groute_scan_hold2
+    repair_timing -hold -hold_margin $hold_margin
+    legalize_changed_cells $masters
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    utl::info FLW 91 [format "After the second repair pass on global routes: setup %.1f ps, hold %.1f ps." \
+      [sta::worst_slack -max] [sta::worst_slack -min]]
+  }
+}
