@@ -719,3 +719,50 @@ of changed nets costs about as much as a first route, so repair belongs before d
 as far as the global-route estimate allows. The leaf balance and ``repair_design`` together took
 TNS from -107.8 ns to -9.6 ns before ``repair_timing`` started, which is the first sign that the
 leaf balance serves setup as well as skew.
+
+Repair on global routes
+-----------------------
+
+Setup and hold are now repaired in the global-route stage, on global-route parasitics, before
+detailed routing (``flow/groute_repair.tcl``, commit dab8704). Each pass runs in the global
+router's incremental mode: ``repair_timing -setup`` (30 ps margin, gate cloning off), delay cells
+ahead of short scan inputs, ``repair_timing -hold`` (10 ps margin), then legalisation of the
+changed cells alone (every other cell locked) and the incremental route of their nets. A second
+pass of hold repair runs only when hold is still negative. ``repair_design`` does not run there.
+
+The trial ran the procedure on the global-route database of the track-aligned floorplan trial
+(88519b6, 6 threads, beside a ``make signoff`` build on 8), with the flow's scripts of dab8704:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global-route parasitics
+     - setup SS (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+     - TNS (ns)
+   * - before repair
+     - -148.8
+     - -34.2
+     - -66.2
+     - -11.2
+   * - after one pass
+     - +14.9
+     - +10.6
+     - +2.8
+     - 0
+
+The tools' own lines::
+
+    [INFO RSZ-0040] Inserted 39 buffers.
+    [INFO RSZ-0051] Resized 541 instances: 152 up, 0 up match, 0 down, 389 VT
+    [INFO FLW-0055] Added 830 delay cells in front of scan inputs.
+    [INFO RSZ-0032] Inserted 110 hold buffers.
+    [INFO FLW-0090] After the first repair pass on global routes: setup 14.9 ps, hold 2.8 ps.
+
+It took 835 s; 1,701 cells were legalised, the farthest by 13.7 um, and cell area went to
+18,733 um2 (58%). Setup stopped short of its 30 ps margin at +14.9 ps with TNS at 0. The
+incremental router prints no congestion report, so overflow after the repair is not known from
+this run; the detailed route shows it. A first probe without the cell locking and with hold
+repaired once before the reroute ended at +4.8 ps of setup and -42.2 ps of hold at FF, with
+legalisation moving cells up to 19.8 um, which is why the changed cells alone move now.

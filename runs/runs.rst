@@ -220,3 +220,13 @@ and the DRC count is the router's own.
      - 
      - 
      - route.rst
+   * - repair on global routes, trial on the fill-stage input of 88519b6 (6 threads)
+     - dab8704 scripts
+     - global route with repair (``flow/groute_repair.tcl``)
+     - +14.9 (global-route wires)
+     - 0
+     - +2.8 (FF)
+     - not reported by the incremental router
+     - 
+     - 18,733 um2 (58%)
+     - route.rst
