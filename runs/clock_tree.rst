@@ -100,3 +100,43 @@ in 86 s. Scan mode is covered by the scan flush simulation instead.
 
 Not run on this database: timing sign-off (it needs routed wires), gate-level simulation and
 the own checks.
+
+Leaf balance at the tree stage (trial)
+--------------------------------------
+
+The ECO stage's leaf balance (``flow/clock_balance.tcl``) was tried at the tree stage instead,
+on placement parasitics, as a copy of the stitched database of the track-aligned floorplan
+(88519b6), with the scripts of dab8704 and 4 threads: ``flow/tree.tcl``, then
+``balance_leaves clk 0.95 5 5 -placement`` with every old cell locked during legalisation, then
+``flow/cts.tcl``, then ``scripts/check_clock_tree.tcl`` at SS and FF on placement parasitics.
+The same check on the unbalanced tree-stage output of the same floorplan trial is the reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement parasitics
+     - leaves of clk (tree stage)
+     - register sinks at SS, min to max
+     - setup skew SS
+     - hold skew SS
+     - setup skew FF
+   * - tree as built
+     - 316.7 to 372.6 ps
+     - 335.1 to 402.1 ps
+     - 64.4 ps
+     - 65.4 ps
+     - 
+   * - leaves balanced to their 95th percentile
+     - 351.8 to 373.4 ps (999 buffers)
+     - 332.0 to 411.4 ps
+     - 73.9 ps
+     - 75.7 ps
+     - 60.1 ps
+
+The balance narrowed the spread of the leaves it sees and widened the spread at the registers,
+so it was not taken into the flow. Two causes were read from the reports. The balance skips a net
+driven straight by a clock gate, since its driver is no buffer, and the earliest registers (332.0
+ps, ``u_ingress/buf_data``) sit on such nets. And the balance times clock wires as M5 (the tree
+stage's ``set_wire_rc -clock -layer M5``), while the check estimates them with the platform's
+clock wire values, so the two disagree on every leaf's wire. Tree-stage setup after the repair
+was +7.0 ps at SS and hold -5.8 ps at FF, with 18,721 um2 of cells.
