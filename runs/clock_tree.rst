@@ -140,3 +140,48 @@ ps, ``u_ingress/buf_data``) sit on such nets. And the balance times clock wires 
 stage's ``set_wire_rc -clock -layer M5``), while the check estimates them with the platform's
 clock wire values, so the two disagree on every leaf's wire. Tree-stage setup after the repair
 was +7.0 ps at SS and hold -5.8 ps at FF, with 18,721 um2 of cells.
+
+Register-sink balance at the tree stage (trial)
+-----------------------------------------------
+
+Two changes to the trial above, on the same tree-stage output (the unbalanced one, 3 threads),
+judged by ``scripts/check_clock_tree.tcl`` at SS on placement parasitics straight after the
+balance, before the tree stage's repair:
+
+- every clock net that drives register or SRAM clock pins counts, whether its driver is a buffer
+  or a clock gate, and whether or not it also drives further buffers or gates. On a net of the
+  first kind the delay buffer goes ahead of the driver (ahead of a gate's CLK pin); on a net that
+  also feeds the tree further down, it goes between the net and its register pins alone, at their
+  centroid;
+- the clock wires are timed with the platform's estimate (no ``set_wire_rc -clock -layer M5``),
+  as the check does. On the routed tile of ae86850 the check's placement estimate (registers
+  343.5 to 387.2 ps, 5th to 95th percentile) stood nearer the extracted leaves (343.6 to 386.4
+  ps) than the tree stage's M5 estimate (330.4 to 356.9 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement parasitics, SS, before repair
+     - register sinks, min / 5% / 95% / max (ps)
+     - spread over every sink
+     - setup skew
+     - hold skew
+     - pin pairs above 25 ps
+   * - tree as built
+     - 334.6 / 344.1 / 390.2 / 404.0
+     - 72.1 ps
+     - 63.6 ps
+     - 63.6 ps
+     - 1,099 (setup)
+   * - register sinks balanced to the 95th percentile of 1,576 nets
+     - 384.0 / 386.3 / 407.9 / 417.5
+     - 33.5 ps
+     - 32.6 ps
+     - 32.2 ps
+     - 60 (setup)
+
+The balance added 2,066 buffers (BUFx2 and BUFx4, SLVT) in 3 rounds, and the mean insertion
+delay rose by 27 ps. The worst pairs left are within one lane register (``g_register[2]``, 384.2
+against 416.8 ps), whose leaf wires are long. It is the first change that halved the skew; it is
+not yet in the flow, and neither its cost in setup, hold and clock power after the tree stage's
+repair nor its effect after routing has been measured.
