@@ -182,6 +182,37 @@ balance, before the tree stage's repair:
 
 The balance added 2,066 buffers (BUFx2 and BUFx4, SLVT) in 3 rounds, and the mean insertion
 delay rose by 27 ps. The worst pairs left are within one lane register (``g_register[2]``, 384.2
-against 416.8 ps), whose leaf wires are long. It is the first change that halved the skew; it is
-not yet in the flow, and neither its cost in setup, hold and clock power after the tree stage's
-repair nor its effect after routing has been measured.
+against 416.8 ps), whose leaf wires are long.
+
+``flow/cts.tcl`` (repair and legalisation, 3 threads) then ran on the balanced tree, and the check
+again at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree stage's repair, placement parasitics
+     - setup skew SS / FF
+     - hold skew SS / FF
+     - setup SS
+     - hold FF
+     - scan delay cells, hold buffers
+     - cell area
+   * - tree as built (the floorplan trial's own tree stage)
+     - 64.4 ps / not run
+     - 65.4 ps / not run
+     - +2.3 ps
+     - +6.4 ps
+     - 3,430, 3,135
+     - 18,633 um2
+   * - register sinks balanced
+     - 37.2 ps / 36.0 ps
+     - 45.6 ps / 50.6 ps
+     - +2.1 ps
+     - +1.2 ps
+     - 3,940, 3,136
+     - 18,828 um2
+
+The repair and legalisation gave back part of the gain (registers 356.6 to 414.9 ps at SS), but
+the skew stays about 40% below the tree as built. It is the first change that brought the skew
+well down; it is not yet in the flow, and its clock power and its effect after routing have not
+been measured.
