@@ -43,31 +43,24 @@ proc cell_masters {} {
   return $masters
 }
 
-# One pass: setup at both corners (SS binds), the scan inputs' hold with delay cells, then hold at both corners
-# (FF binds); the new cells are legalised and their nets routed. A second pass repairs the hold that legalisation and
-# the new routes took, and only runs when some is missing.
+# A pass: setup at both corners (SS binds), the scan inputs' hold with delay cells, then hold at both corners (FF
+# binds); the changed cells are legalised and their nets routed again. Legalisation and the new routes can take slack
+# back (in the first make signoff build, a hold buffer beside a context macro left one path at -104.0 ps of setup), so passes
+# repeat, up to three, while setup or hold is negative on the new routes.
 proc repair_on_global_routes {setup_margin hold_margin scan_hold_margin} {
   estimate_parasitics -global_routing
-  set masters [cell_masters]
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
-  repair_scan_hold $scan_hold_margin 4 -global_routing groute_scan_hold
-  repair_timing -hold -hold_margin $hold_margin
-  legalize_changed_cells $masters
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  utl::info FLW 90 [format "After the first repair pass on global routes: setup %.1f ps, hold %.1f ps." \
-    [sta::worst_slack -max] [sta::worst_slack -min]]
-
-  if {[sta::worst_slack -min] < 0} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
     set masters [cell_masters]
     global_route -start_incremental
-    repair_scan_hold $scan_hold_margin 2 -global_routing groute_scan_hold2
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
+    repair_scan_hold $scan_hold_margin 4 -global_routing groute_scan_hold_${pass}
     repair_timing -hold -hold_margin $hold_margin
     legalize_changed_cells $masters
     global_route -end_incremental
     estimate_parasitics -global_routing
-    utl::info FLW 91 [format "After the second repair pass on global routes: setup %.1f ps, hold %.1f ps." \
-      [sta::worst_slack -max] [sta::worst_slack -min]]
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    utl::info FLW 90 [format "After repair pass %d on global routes: setup %.1f ps, hold %.1f ps." $pass $setup $hold]
+    if {$setup >= 0 && $hold >= 0} break
   }
 }

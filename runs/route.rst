@@ -766,3 +766,16 @@ incremental router prints no congestion report, so overflow after the repair is 
 this run; the detailed route shows it. A first probe without the cell locking and with hold
 repaired once before the reroute ended at +4.8 ps of setup and -42.2 ps of hold at FF, with
 legalisation moving cells up to 19.8 um, which is why the changed cells alone move now.
+
+In the ``make signoff`` build of dab8704 (8 threads) the same procedure ended at -104.0 ps of
+setup at SS (TNS -0.21 ns) and +9.7 ps of hold at FF, where the trial had ended at +14.9 ps:
+the setup pass resized 520 cells rather than 541, and one hold buffer that the hold pass put on a
+context macro's write-data input (``u_context_store/g_ctx[3].u_ram/hold16393``, HB4xp67) drove
+20.2 fF at 358.6 ps of slew, 258.6 ps of delay. Only hold was checked after the first pass, so
+no pass followed. ``flow/groute_repair.tcl`` now repeats the whole pass, up to three times, while
+setup or hold is negative. That pass, run by itself on a copy of the build's global-route
+database (3 threads, 391 s, beside its detailed route), gave::
+
+    [INFO FLW-0090] After repair pass 1 on global routes: setup 30.1 ps, hold 5.2 ps.
+
+The build itself went on to detailed routing with the -104.0 ps path.
