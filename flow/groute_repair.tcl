@@ -45,8 +45,8 @@ proc cell_masters {} {
 
 # A pass: setup at both corners (SS binds), the scan inputs' hold with delay cells, then hold at both corners (FF
 # binds); the changed cells are legalised and their nets routed again. Legalisation and the new routes can take slack
-# back (in the first make signoff build, a hold buffer beside a context macro left one path at -104.0 ps of setup), so passes
-# repeat, up to three, while setup or hold is negative on the new routes.
+# back (in the first make signoff build, a hold buffer on a context macro's input left one path at -104.0 ps of
+# setup), so passes repeat, up to three, while setup or hold is negative on the new routes.
 proc repair_on_global_routes {setup_margin hold_margin scan_hold_margin} {
   estimate_parasitics -global_routing
   for {set pass 1} {$pass <= 3} {incr pass} {
