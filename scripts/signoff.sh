@@ -25,9 +25,10 @@ step() {
 }
 
 # SIGN-OFF COMMAND
-# SIGNOFF OPEN exits 0 with every miss listed in signoff/pending, so the verdict line is read as well.
+# SIGNOFF OPEN exits 0 with every miss listed in signoff/pending, so the verdict line is read as well. The run writes
+# its figures to runs/signoff.csv (--record), since the record check holds every later run to within 2% of them.
 start=$SECONDS
-signoff run signoff/evt_tile.toml -j "$threads" --out build/signoff/evt_tile >"$log_dir/signoff.log" 2>&1 &
+signoff run signoff/evt_tile.toml -j "$threads" --record --out build/signoff/evt_tile >"$log_dir/signoff.log" 2>&1 &
 signoff_pid=$!
 
 # OWN CHECKS
