@@ -124,3 +124,117 @@ proc balance_leaves {clock quantile tolerance rounds parasitics} {
   report_leaf_spread $clock after
   return $added
 }
+
+# REGISTER-SINK BALANCE
+# Every clock net of the clock that drives register or SRAM clock pins is a leaf here, whether a buffer or a clock gate
+# drives it and whether or not it also feeds the tree further down. An early leaf is given one delay buffer a round:
+# ahead of its driver (a gate's CLK pin) when it drives clock pins alone, or between the net and its clock pins, at
+# their centroid, when it also drives buffers or gates below.
+proc register_sink_nets {clock} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set nets {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set names {clk rclk wclk}
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      set names {CLK}
+    } else {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni $names || [$iterm getNet] eq "NULL"} continue
+      dict lappend nets [[$iterm getNet] getName] $iterm
+    }
+  }
+  set found {}
+  dict for {name iterms} $nets {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_master [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $driver_master] && ![string match ICG* $driver_master]} continue
+    set inner 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|ICG|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set inner 1
+      }
+    }
+    set latest ""
+    foreach iterm $iterms {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      set time [leaf_pin_latency $pin $clock]
+      if {$time ne "" && ($latest eq "" || $time > $latest)} {
+        set latest $time
+      }
+    }
+    if {$latest ne ""} {
+      dict set found $name [list $latest $inner $iterms]
+    }
+  }
+  return $found
+}
+
+proc sink_spread {clock label nets} {
+  set values [lmap entry [dict values $nets] {lindex $entry 0}]
+  utl::info FLW 92 [format "%s register-sink nets of %s, %d: min %.1f, 5%% %.1f, 50%% %.1f, 95%% %.1f, max %.1f ps" \
+    $label $clock [llength $values] [tcl::mathfunc::min {*}$values] [latency_quantile $values 0.05] \
+    [latency_quantile $values 0.5] [latency_quantile $values 0.95] [tcl::mathfunc::max {*}$values]]
+  return $values
+}
+
+proc balance_register_sinks {clock quantile tolerance rounds parasitics} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [register_sink_nets $clock]
+  set target [latency_quantile [sink_spread $clock before $nets] $quantile]
+  utl::info FLW 93 [format "Register-sink target of %s: %.1f ps, tolerance %.1f ps." $clock $target $tolerance]
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set early {}
+    dict for {name entry} $nets {
+      if {$target - [lindex $entry 0] > $tolerance} {
+        lappend early [list $name [expr {$target - [lindex $entry 0]}] {*}[lrange $entry 1 2]]
+      }
+    }
+    utl::info FLW 94 "Register-sink balance round $round: [llength $early] nets more than $tolerance ps early."
+    if {![llength $early]} break
+    foreach entry $early {
+      lassign $entry name gap inner iterms
+      set cell [expr {$gap > 30 ? "BUFx4_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_SL"}]
+      set buffer_name clksink_${clock}_$added
+      set net_name clksinknet_${clock}_$added
+      if {$inner} {
+        set x 0
+        set y 0
+        set pins {}
+        foreach iterm $iterms {
+          lassign [[$iterm getInst] getLocation] ix iy
+          set x [expr {$x + $ix}]
+          set y [expr {$y + $iy}]
+          lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        set n [llength $iterms]
+        insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $buffer_name -net_name $net_name \
+          -location [list [expr {$x / $n / double($dbu)}] [expr {$y / $n / double($dbu)}]]
+        # insert_buffer appends a number to the net name, so the new net is found from a load.
+        [[lindex $iterms 0] getNet] setSigType CLOCK
+      } else {
+        set leaf [[[$block findNet $name] getFirstOutput] getInst]
+        set pin_name [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]
+        lassign [$leaf getLocation] x y
+        insert_buffer -buffer_cell $cell -load_pins [sta::find_pin "[$leaf getName]/$pin_name"] -buffer_name $buffer_name \
+          -net_name $net_name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        [[$leaf findITerm $pin_name] getNet] setSigType CLOCK
+      }
+      incr added
+    }
+    estimate_parasitics $parasitics
+    set nets [register_sink_nets $clock]
+  }
+  utl::info FLW 95 "Added $added clock buffers ahead of early $clock register sinks."
+  sink_spread $clock after $nets
+  return $added
+}

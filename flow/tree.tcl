@@ -2,6 +2,7 @@
 # mixes them, which put the cfg_clk mean about 50 ps off the clk mean that this stage aimed at.
 source flow/common.tcl
 source flow/scan_repair.tcl
+source flow/clock_balance.tcl
 read_db $out/4_scan.odb
 read_constraints $::env(SDC)
 source $platform/setRC.tcl
@@ -184,6 +185,31 @@ while {1} {
 
 # LEGALIZE THE TREE
 detailed_placement
+check_placement -verbose
+
+# REGISTER-SINK BALANCE
+# The tree builder balances gated branches against free ones coarsely: on placement parasitics the registers of clk
+# spread over 72 ps. On the legalised tree, early register-sink nets get delay buffers up to the 95th percentile
+# (flow/clock_balance.tcl), timed with the platform's clock wire estimate, which stood nearer the extracted routed tile
+# than the M5 estimate that the tree builder uses (runs/clock_tree.rst). Only the new buffers move in legalisation.
+source $platform/setRC.tcl
+estimate_parasitics -placement
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+balance_register_sinks clk 0.95 5 5 -placement
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 report_clock_skew -digits 1 > $reports/5_tree_skew.rpt
 

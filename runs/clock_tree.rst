@@ -216,3 +216,43 @@ The repair and legalisation gave back part of the gain (registers 356.6 to 414.9
 the skew stays about 40% below the tree as built. It is the first change that brought the skew
 well down; it is not yet in the flow, and its clock power and its effect after routing have not
 been measured.
+
+Register-sink balance in the tree stage
+---------------------------------------
+
+The balance is now part of ``flow/tree.tcl`` (``balance_register_sinks`` in
+``flow/clock_balance.tcl``): after the tree is legalised, on the platform's clock wire
+estimate, with only the new buffers moving in a second legalisation. A first placement of the
+balance ahead of the tree's legalisation, with ``flow/cts.tcl`` also on the platform's estimate,
+left 60.0 ps of setup skew at SS (register sinks 356.7 to 434.1 ps), so it follows the
+legalisation, and ``flow/cts.tcl`` keeps its M5 clock wire estimate, as in the trial above.
+
+Run on a copy of the stitched database of the first ``make signoff`` build (commit of this
+record, 3 threads, ``flow/tree.tcl`` then ``flow/cts.tcl``), beside that build's detailed route::
+
+    [INFO FLW-0092] before register-sink nets of clk, 1576: min 357.1, 5% 374.3, 50% 391.3, 95% 414.6, max 433.5 ps
+    [INFO FLW-0095] Added 2055 clock buffers ahead of early clk register sinks.
+    [INFO FLW-0092] after register-sink nets of clk, 1576: min 409.6, 5% 410.4, 50% 419.8, 95% 432.8, max 443.5 ps
+
+``scripts/check_clock_tree.tcl`` on its tree-stage output, placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - register sinks, min / 5% / 95% / max (ps)
+     - setup skew
+     - hold skew
+   * - SS
+     - 356.6 / 383.6 / 404.7 / 413.6
+     - 37.2 ps (73 pairs above 25 ps)
+     - 44.3 ps
+   * - FF
+     - 251.1 / 269.8 / 287.5 / 298.9
+     - 34.8 ps (40 pairs)
+     - 45.2 ps
+
+The tree stage ended at +11.6 ps of setup at SS and +1.2 ps of hold at FF. The worst pairs are
+registers of ``u_ingress/buf_data`` at 356 to 359 ps, which the balance did not reach; why is not
+yet known. The skew is still above the 25 ps budget, and the routed tile of the first
+``make signoff`` build was made before this change.
