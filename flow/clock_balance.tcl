@@ -225,8 +225,9 @@ proc balance_register_sinks {clock quantile tolerance rounds parasitics} {
         set leaf [[[$block findNet $name] getFirstOutput] getInst]
         set pin_name [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]
         lassign [$leaf getLocation] x y
-        insert_buffer -buffer_cell $cell -load_pins [sta::find_pin "[$leaf getName]/$pin_name"] -buffer_name $buffer_name \
-          -net_name $net_name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        set pin [sta::find_pin "[$leaf getName]/$pin_name"]
+        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $buffer_name -net_name $net_name \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         [[$leaf findITerm $pin_name] getNet] setSigType CLOCK
       }
       incr added
