@@ -230,3 +230,13 @@ and the DRC count is the router's own.
      - 
      - 18,733 um2 (58%)
      - route.rst
+   * - first ``make signoff``, clean clone, 9 rounds of detailed route
+     - dab8704 (``scripts/signoff.sh`` of b9c0b50)
+     - GDS, views, full sign-off run (SIGNOFF OPEN) and own checks
+     - -207.1 (extracted)
+     - -12.5
+     - -20.2 (FF)
+     - 0 after 11 rounds
+     - 2
+     - 11,340 + 7,303
+     - signoff_run.rst

@@ -8,39 +8,42 @@ tile is one flat block, `evt_tile`, on ASAP7 at 900 MHz with 14 SRAM macros.
 
 ![Routed tile, signal layers M3 to M7](runs/layout_route.png)
 
-The picture shows the routed tile of commit ae86850, signal layers M3 (red) to M7 (teal), drawn
-from its GDS by `scripts/gds_png.py`. The row of eleven 128x64 macros (context store, event queue,
+The picture shows the routed tile of the first `make signoff` build (commit dab8704), signal
+layers M3 (red) to M7 (teal), drawn from its GDS by `scripts/gds_png.py`. The row of eleven 128x64 macros (context store, event queue,
 operand buffer) stands under the north band of ingress and egress, the lanes fill the middle, and
 the instruction cache and the two scratchpad banks stand in the south-east. M7 carries most of the
 vertical wiring over the lane band.
 
 ## Targets and results
 
-The RTL is frozen at commit 90e8416 (see Status). Routed figures come from the database of
-commit ae86850 (five rounds of detailed routing, ECO stage passed through unrepaired), timed by
-`signoff run` with extracted parasitics. Earlier rows name their run. Run records are in `runs/`.
+The RTL is frozen at commit 90e8416 (see Status). Routed figures come from the first
+`make signoff` build, run in one piece on a clean clone of commit dab8704 (nine rounds of
+detailed routing, ECO stage passed through unrepaired) and timed by `signoff run` with
+extracted parasitics (runs/signoff_run.rst). Earlier rows name their run. Run records are in
+`runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack at SS, routed | >= 0 | -253.9 ps, 2,224 endpoints, TNS -107.6 ns (sign-off) | runs/route.rst |
-| hold slack at FF, routed | >= 0 | -54.0 ps, 394 endpoints (sign-off) | runs/route.rst |
-| setup / hold after the tree | >= 0 | +11.2 ps at SS / +8.7 ps at FF (flow estimate, a003877 scripts) | runs/route.rst |
-| global route overflow | 0 | 0 after 10 rounds (0.1 on M3 and M5, 0.2 elsewhere) | runs/route.rst |
-| detailed route violations | 0 | 296 after 5 rounds, the flow's bound for this pass | runs/route.rst |
-| DRC and LVS | clean | open: 24 shorts, V1.M2.EN.2 and corner-spacing markers in the lane band | runs/route.rst |
+| setup slack at SS, routed | >= 0 | -207.1 ps, 541 endpoints, TNS -12.5 ns (sign-off) | runs/signoff_run.rst |
+| hold slack at FF, routed | >= 0 | -20.2 ps, 123 endpoints (sign-off) | runs/signoff_run.rst |
+| setup / hold after the tree | >= 0 | +2.3 ps at SS / +6.4 ps at FF (flow estimate, first make signoff build) | runs/signoff_run.rst |
+| setup / hold on global routes, after repair | >= 0 | -104.0 ps at SS / +9.7 ps at FF (flow estimate, same build) | runs/signoff_run.rst |
+| global route overflow | 0 | 0 after 11 rounds (0.1 on M3 and M5, 0.2 elsewhere) | runs/signoff_run.rst |
+| detailed route violations | 0 | 2 after 9 rounds (`ROUTE_END_ITER` = 8) | runs/signoff_run.rst |
+| DRC and LVS | clean | open: 1 short, V1.M2.EN.2 and corner-spacing markers in the lane band, 4 M2 shapes missing from the GDS | runs/signoff_run.rst |
 | placed setup slack at SS | >= -55 ps (trial gate) | -14.0 ps (floorplan with the macros on the tracks, CI run of 505bd13) | README, Use |
 | instructions per cycle per lane | >= 0.9411 | 0.9412 (FIGURE ipc 1.8824, FIGURE lanes 2) | testbench `+test=throughput` |
 | queue head to first issue | <= 6 cycles | 5 | testbench `+test=latency` |
 | coverage, lines and branches | >= 90% | 100% and 100%, with 3 exclusions | runs/coverage.rst |
 | placed instances | about 50,000 | 80,745 cells, 3,098 taps and 14 macros routed | runs/size.rst |
-| utilization | 53% at the floorplan | 53.0% at the floorplan, 57.5% routed (without taps and fill) | runs/route.rst |
+| utilization | 53% at the floorplan | 53.0% at the floorplan, 57.8% routed (without taps and fill) | runs/signoff_run.rst |
 | outline | 1.25:1, wide in x, fixed at freeze | die 205.038 x 164.970 um, core 200.718 x 160.650 um | doc/spec.rst |
-| SLVT share of cells | <= 32% | 17.7% routed | runs/route.rst |
-| clock skew on register paths | 25 ps (budget) | 140.1 ps setup, 97.2 ps hold at SS, routed and extracted | runs/route.rst |
-| scan chains | 12, balanced | 12 of 913 to 914 flops, flush passes on the routed netlist | runs/route.rst |
+| SLVT share of cells | <= 32% | 17.8% routed | runs/signoff_run.rst |
+| clock skew on register paths | 25 ps (budget) | 141.6 ps setup, 123.8 ps hold at SS, routed and extracted; 37.2 ps at the tree stage with the new balance (not yet routed) | runs/signoff_run.rst, runs/clock_tree.rst |
+| scan chains | 12, balanced | 12 of 913 to 914 flops, flush passes on the routed netlist | runs/signoff_run.rst |
 | power at virus load | | 107.15 mW (sign-off, macros estimated) | runs/signoff.csv |
 | static IR drop at virus power | <= 2.4% per rail | 1.92% VDD, 1.89% VSS (sign-off, maps in runs/) | runs/route.rst |
-| memory macros | 14 | 14, BIST passes through the TAP on the routed netlist | runs/route.rst |
+| memory macros | 14 | 14, BIST passes through the TAP on the routed netlist | runs/signoff_run.rst |
 
 The macro timing views are typical only, so every slack above is an estimate, as are the power
 and IR drop figures of the macros.
@@ -52,18 +55,24 @@ the gate-level failures were in the testbench, coverage found no unreachable RTL
 written exclusions, and crossings, structure and equivalence pass on the routed netlist. Any
 later change to `rtl/` needs its reason from a report or a failing test.
 
-The flow runs from the RTL to GDS and the hand-off views. In the first full pass (commit
-ae86850) detailed routing was stopped after five rounds with 296 violations, the ECO stage passed
-the routed tile on unrepaired, and `signoff run` ran every check in every mode. It ends SIGNOFF
-OPEN with 23 checks passed, so the tile is not signed off: routing, DRC, LVS, slack, clocks and
-electrical stay open, each listed in `signoff/pending` with its figures. `make signoff` has not
-yet run in one piece from a clean checkout.
+`make signoff` has run in one piece on a clean clone of commit dab8704 (5 h 34 min on this
+machine, runs/signoff_run.rst): the flow from the RTL to GDS and the hand-off views, nine rounds
+of detailed routing (2 router violations left), the ECO stage passing the routed tile on
+unrepaired, `signoff run` in every mode, and the own checks. It ends SIGNOFF OPEN with 22 checks
+passed, so the tile is not signed off: routing, DRC, LVS, slack, clocks and electrical stay open,
+each listed in `signoff/pending` with its figures, and the own clock tree check fails.
+
+The flow on main has moved past that build in two ways that no routed build has seen yet: the
+repair on global routes repeats while a slack is negative (a second pass took the build's -104.0
+ps to +30.1 ps on a copy), and the tree stage balances early register sinks (skew on placement
+parasitics 64.4 to 37.2 ps at SS, runs/clock_tree.rst).
 
 Closed:
 
 - `signoff run signoff/evt_tile.toml` on the routed tile passes lock, design, bench, coverage,
-  mutants, size, goals, record, gatesim (24 of 24), equiv, rtl, structure, crossings, placement,
-  macros, grid, power, IR, corners, parasitics, sdc, constrained and exceptions. The antenna check
+  mutants, size, goals, gatesim (24 of 24), equiv, rtl, structure, crossings, placement, macros,
+  grid, power, IR, corners, parasitics, sdc, constrained and exceptions (record is not applicable
+  in the run that writes it). The antenna check
   does not apply, since the kit has no antenna rules.
 - On the routed netlist, the own checks for utilization, Vt mix, the M7 reservation, the scan
   flush through all 12 chains, unknown control outputs after reset and memory BIST through the
@@ -73,16 +82,15 @@ Closed:
 
 Open (signoff/pending lists each):
 
-- Detailed routing must run to the end. The router's count fell from 57,584 to 296 over five
-  rounds, and sign-off's rule check still finds shorts, minimum-area and corner-spacing markers,
-  mostly in the lane band, where the vertical demand is highest (runs/route.rst).
-- Timing: -253.9 ps of setup at SS and -54.0 ps of hold at FF on extracted wires, and 3,504 slew
-  misses, chiefly the clock gates' test enables on `scan_mode`. The ECO stage repaired these in a
-  trial on the routed tile, whose detailed route of 8,254 changed nets was stopped unfinished.
-- Clock skew on register paths is 140 ps against the 25 ps budget, set by one ingress leaf with a
-  long wire and by early gated branches.
-- The floorplan stage now puts the 128x64 macros on the routing tracks itself. The routed tile was
-  built before that change, with the fill stage moving them.
+- Routing: the router ends at 2 violations of its own, but sign-off's rule check finds 1 short,
+  33,852 minimum-area and 16,568 corner-spacing markers, mostly in the lane band, where the
+  vertical demand is highest; the DRC deck finds V1.M2.EN.2 and corner-spacing markers there, and
+  4 M2 shapes of the database are missing from the GDS. Their cause is not known.
+- Timing: -207.1 ps of setup at SS (TNS -12.5 ns) and -20.2 ps of hold at FF on extracted wires,
+  and 4,141 slew misses. The repair on global routes now runs before detailed routing; the ECO
+  repair after routing has run only as a trial.
+- Clock skew on register paths is 141.6 ps routed against the 25 ps budget, set by late ingress
+  leaves with long wires and by early gated branches.
 - The tile is about 1.7 times the planned 50,000 instances, taps included (runs/size.rst).
 
 Known weaknesses:
@@ -128,14 +136,16 @@ against the 20-minute aim.
 `make signoff` builds the tile from the RTL to GDS and the hand-off views (`make views`: LEF
 abstract with the pin table, SPEF, netlist, SDC, SS and FF Liberty, GDS), then runs the sign-off
 command and every own check (`scripts/signoff.sh`). Stages are `make synth floorplan pdn place
-scan tree cts groute fill route eco final gds`, each saving its database in `build/flow-out`. A
+scan tree cts groute fill route eco final gds`, each saving its database in `build/flow-out`;
+`groute` repairs setup and hold on global routes before detailed routing. A
 stage reruns when the content of its scripts or settings changes. `ROUTE_END_ITER` bounds the
 detailed router's rounds (default 8, the router's own is 64), and the ECO stage passes the routed
 tile on unrepaired unless `ECO_REPAIR=1` (its repair has run only as a trial, `runs/route.rst`).
 The sign-off command and the own checks run side by side (`SIGNOFF_THREADS`, default 11, and
 `CHECK_THREADS`, default 4). Icarus Verilog is needed for the gate-level checks. On this machine the first
-pass took 2.5 hours in detailed routing (12 threads, 36 GB at its peak) and 52 minutes in the
-sign-off command (`-j 10`).
+`make signoff` took 5 h 34 min, of it 2 h 57 min in detailed routing (12 threads, 42 GB at its
+peak) and 53 minutes in the sign-off command, which writes `runs/signoff.csv` (`--record`).
+`scripts/run_record.py` writes a build's stage table (runs/signoff_run_stages.rst).
 
 ## Layout of the repository
 
