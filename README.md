@@ -41,8 +41,8 @@ extracted parasitics (runs/signoff_run.rst). Earlier rows name their run. Run re
 | SLVT share of cells | <= 32% | 17.8% routed | runs/signoff_run.rst |
 | clock skew on register paths | 25 ps (budget) | 141.6 ps setup, 123.8 ps hold at SS, routed and extracted; 37.2 ps at the tree stage with the new balance (not yet routed) | runs/signoff_run.rst, runs/clock_tree.rst |
 | scan chains | 12, balanced | 12 of 913 to 914 flops, flush passes on the routed netlist | runs/signoff_run.rst |
-| power at virus load | | 107.15 mW (sign-off, macros estimated) | runs/signoff.csv |
-| static IR drop at virus power | <= 2.4% per rail | 1.92% VDD, 1.89% VSS (sign-off, maps in runs/) | runs/route.rst |
+| power at virus load | | 107.33 mW (sign-off, macros estimated) | runs/signoff.csv |
+| static IR drop at virus power | <= 2.4% per rail | 1.92% VDD, 1.88% VSS (sign-off; maps in runs/ from the ae86850 route) | runs/signoff_run.rst |
 | memory macros | 14 | 14, BIST passes through the TAP on the routed netlist | runs/signoff_run.rst |
 
 The macro timing views are typical only, so every slack above is an estimate, as are the power
