@@ -166,7 +166,7 @@ low by the synchronizer output, which asserts at once. ``trst_n`` resets the TAP
      - 10 ns
      - ``clk``
      - 20 ns
-     - ``scan_mode`` 1, ``scan_en`` timed as an input
+     - ``scan_mode`` 1, ``rst_n`` 1, ``scan_en`` timed as an input
    * - ``bist``
      - 1111 ps
      - 2222 ps
@@ -179,6 +179,12 @@ Test
 All ``clk`` and ``cfg_clk`` flops are on 12 scan chains, stitched by placement and balanced.
 The reset synchronizers and the TAP are not. ``scan_mode`` clocks the ``cfg_clk`` domain from
 ``clk``, opens every clock gate and makes the resets controllable from ``rst_n``.
+
+The tester must hold ``rst_n`` high through scan test, in shift and capture cycles alike. In scan
+mode ``rst_n`` bypasses the reset synchronizers, which are on no chain, so the resets stay
+inactive and known, and the port gating that a reset drives is never switched during a scan test.
+The reset paths are tested by simulation. The shift constraints hold ``rst_n`` at 1 by case
+analysis, and the scan flush simulation shifts with ``rst_n`` high.
 
 Synthesis maps every flop to a plain LVT flop, and the floorplan script swaps each one outside
 the TAP and the reset synchronizers for the scan flop of the same drive. After placement the
@@ -257,8 +263,15 @@ over the core). It was computed from the frozen netlist and is now fixed in the 
      - 595 rows, 160.650 um
    * - core
      - 200.718 x 160.650 um = 32,245 um2, 52.97%
-   * - die, with a 2.16 um margin on each side
-     - 205.038 x 164.970 um = 33,825 um2
+   * - die width, with a 2.16 um margin east and west
+     - 205.038 um
+   * - die height, 205.038 / 1.25 on the 1 nm manufacturing grid
+     - 164.030 um = 33,632 um2, margins 1.62 um south and 1.76 um north
+
+The die is 1.25:1, since the chip tiles the die and not the core. The rows must start a whole
+number of rows from the die's south edge, so the two margins differ. Every horizontal track grid
+moves with the core, and keeps its offset from the rows that the kit's own grid has. The vertical
+grids keep the kit's offsets from the west edge, which the chip's M7 mesh links count from.
 
 The cell and macro areas come from the floorplan report of the netlist synthesized at the freeze.
 Scan stitching, the clock tree, repair and fill add cells later, so the placed and final

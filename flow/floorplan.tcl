@@ -19,8 +19,11 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# The outline is frozen with the RTL (floorplan section of the specification): 3717 sites by 595 rows, from the frozen
-# netlist's cells and macros at 53% utilization and 1.25:1. The areas are still summed for the report.
+# The core is frozen with the RTL (floorplan section of the specification): 3717 sites by 595 rows, from the frozen
+# netlist's cells and macros at 53% utilization and 1.25:1. The die keeps a 2.16 um margin east and west, and is
+# trimmed north and south to 1.25:1 on the manufacturing grid (205.038 x 164.030 um). The rows must start on a
+# multiple of their height from the die's edge, so the south margin is 1.62 um and the north one 1.76 um. The areas
+# are still summed for the report.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -36,19 +39,37 @@ set site_width 0.054
 set row_height 0.27
 set core_width [expr {3717 * $site_width}]
 set core_height [expr {595 * $row_height}]
-set margin 2.16
-set core_x0 $margin
-set core_y0 $margin
-set core_x1 [expr {$margin + $core_width}]
-set core_y1 [expr {$margin + $core_height}]
+set margin_x 2.16
+set margin_south 1.62
+set margin_north 1.76
+set core_x0 $margin_x
+set core_y0 $margin_south
+set core_x1 [expr {$margin_x + $core_width}]
+set core_y1 [expr {$margin_south + $core_height}]
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]] \
+  -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_north}]] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 utl::info FLW 20 [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um." \
   $cell_area $macro_area $core_width $core_height]
 
 # TRACKS
-source $platform/openRoad/make_tracks.tcl
+# The platform's track offsets were laid out for a core 2.16 um from the die's south edge. The core now starts
+# 0.54 um lower, so every horizontal grid moves with it and keeps its place on the rows and the cells' pins.
+# Vertical grids keep the platform's offsets, which the chip's M7 mesh links count from the west edge.
+set row_shift [expr {$core_y0 - 8 * $row_height}]
+set tracks [open $platform/openRoad/make_tracks.tcl]
+foreach line [split [read $tracks] \n] {
+  if {![regexp {^make_tracks (\S+) -x_offset (\S+) -x_pitch (\S+) -y_offset (\S+) -y_pitch (\S+)$} $line \
+        -> layer x_offset x_pitch y_offset y_pitch]} continue
+  set steps [expr {round(($y_offset + $row_shift) * 1000)}]
+  set pitch [expr {round($y_pitch * 1000)}]
+  set y_offset [expr {(($steps % $pitch) + $pitch) % $pitch / 1000.0}]
+  if {$y_offset == 0} {
+    set y_offset $y_pitch
+  }
+  make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
+}
+close $tracks
 
 # M7 RESERVATION
 # Every third M7 track, from the first one at x = 0.016 um, stays free for the mesh links that the chip runs over the

@@ -103,3 +103,18 @@ min = 0.9411
 [[goal]]
 figure = "bench_max_head_to_issue"
 max = 6
+
+# OUTLINE
+# Fixed at RTL freeze from 53% utilization of the frozen netlist's cells and macros over the core.
+# The bound admits the freeze outline (33,825.1 um2) and the same core in a die trimmed to exactly 1.25:1.
+[[goal]]
+figure = "die_area_um2"
+min = 33600
+max = 33826
+
+# POWER VIRUS
+# All lanes issue every cycle: the virus run prints 'FIGURE virus_ipc_per_lane', its instructions
+# per cycle and lane, held at least to the tile's sustained rate with 16-instruction events (16/17).
+[[goal]]
+figure = "bench_virus_ipc_per_lane"
+min = 0.94
