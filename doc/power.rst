@@ -212,3 +212,128 @@ Not covered
 - Abutted tiles whose meshes joined at their edges would feed each other's corners. The estimate,
   like sign-off, treats the tile alone.
 - Current density is not checked (the technology LEF gives no limits).
+
+Virus workload
+--------------
+
+Sign-off takes the tile's power, and so the current behind the drop, from the activity of the
+testbench's virus run (``+test=virus``). The virus is defined as every lane issuing in every
+cycle, every macro accessed in every cycle and all four 128-bit ports streaming random data. The
+run holds the tile at the highest load it sustains for a window of 15,000 cycles. The other 2,133
+cycles of the run allocate 32 threads, write their scratchpad areas, warm the instruction cache
+and drain the tile.
+
+We build the load as follows:
+
+- Every event runs 23 instructions of straight-line code, so a lane loses only the switch cycle
+  and issues in 23 of every 24 cycles. No loaded value is used within two instructions of its
+  load.
+- A message event from the router makes three messages, two memory writes and one memory read.
+  The read response runs as an event of its own and makes two messages and three writes. After a
+  message event the router allocates a thread with a chance of one in eight (89 allocations beside
+  591 message events in the run below). Such a thread runs one event of the same size and
+  terminates.
+- A scratchpad access in an even instruction slot goes to bank 0 and one in an odd slot to bank 1.
+  An event takes an even number of cycles, so two lanes that meet in a bank once are a cycle apart
+  from then on and do not meet again.
+- Every store goes to row 0, which stays in both row buffers. No store waits for a write-back, and
+  the buffer is written back in the cycles without a load. Loads read other rows and always reach
+  the macro.
+- Window stores that make a packet stand at least four instructions apart, because the lane's
+  window takes no store until its last packet has left.
+- The gateway answers reads after 30 to 60 cycles, when the reading activation has ended, so no
+  response waits at the queue head for the lane that owns its thread. Operands, line data, write
+  data, addresses and the thread fields of replies are random.
+
+The reference model still checks every message and memory request and the counters at the end of
+the run. The stores to row 0 are not checked, since the lanes race on that row. Each thread
+stores the first word of each bank of its area a second time, after the buffer has moved on, so
+that the other words of the row are filled from the macro, and the loads of the area check that
+fill.
+
+.. list-table:: Virus activity over the 15,000-cycle window
+   :header-rows: 1
+
+   * - item
+     - figure
+     - at the definition
+   * - instructions per cycle and lane
+     - 0.9583 (0.8905 over the whole run)
+     - 1
+   * - context store, reads and writes per cycle, each of 8 macros
+     - 0.078 and 0.078
+     - 1 and 1
+   * - event queue, reads and writes per cycle
+     - 0.083 and 0.083
+     - 1 and 1
+   * - operand buffers, reads and writes per cycle, each of 2 macros
+     - 0.083 and 0.083
+     - 1 and 1
+   * - instruction cache, reads per cycle
+     - 0.565
+     - 1
+   * - scratchpad bank 0, reads and write-backs per cycle
+     - 0.328 and 0.172
+     - 1 together
+   * - scratchpad bank 1, reads and write-backs per cycle
+     - 0.328 and 0.161
+     - 1 together
+   * - ``msg_in_valid`` duty
+     - 0.089
+     - 1
+   * - ``msg_out_valid`` duty
+     - 0.423
+     - 1
+   * - ``mem_req_valid`` duty
+     - 0.411
+     - 1
+   * - ``mem_rsp_valid`` duty
+     - 0.078
+     - 1
+
+The lanes come within the switch cycle of the definition, and the goal of 0.94 is met. The
+virus run before this change issued 0.771 instructions per cycle and lane over its whole run
+(27,912 instructions in 18,091 cycles at commit 09ac72e). The rest of the table falls short of
+the definition for these reasons:
+
+- A lane's memory stage makes one access in a cycle, to the scratchpad or to the register window.
+  Of the 24 cycles of an event, 8 go to window stores (five packets and three staging stores), 2
+  to ALU instructions, one of them where the yield needs a free memory stage, and 2 to the yield
+  and the switch. Each bank therefore sees a request in about every other cycle. A load reaches
+  the macro once and a store once, when its row buffer is written back. More scratchpad accesses
+  would take window stores away from the output ports.
+- A cache line holds four instructions, which the lane keeps in a line buffer. Straight-line code
+  then reads one line per four instructions and lane, 0.5 per cycle for two lanes, and the reads
+  ahead for the entry lines of waiting events add the rest. More reads would need taken jumps,
+  which cost two issue cycles each.
+- The event queue and the operand buffers are written once when an event arrives and read once
+  when it moves into the head flops. A thread's context row is read when the thread is swapped in
+  and written when it is written back, and an allocated thread starts without a read while a
+  terminated one is not written back. At 24 cycles per event and two lanes that is 1/12 per
+  cycle. Shorter events would raise these rates and lower the issue rate (16/17 = 0.941 with
+  16 instructions).
+- An event arrives as two flits, and the lanes take one event in 12 cycles, so ``msg_in`` and
+  ``mem_rsp`` together carry 2/12 = 0.167 flits per cycle. The read responses are half of the
+  events.
+- The lane's window is ready again three cycles after a packet, or four behind the other lane's
+  packet, so an event makes five packets. Two lanes then offer 20 flits in 24 cycles to
+  ``msg_out`` and ``mem_req`` together.
+
+The figures come from two runs, with seed 1, of an uncommitted change on top of commit 09ac72e.
+The instructions per cycle and the port duties are printed by the virus run of
+``signoff run signoff/evt_tile.toml --only bench -j 4``, which reported
+``bench_virus_ipc_per_lane`` = 0.9583. The sign-off bench may not reach inside the tile, so the
+macro accesses are counted on the macro pins by a probe that the testbench builds only with
+``EVT_MACRO_PROBE`` defined. The probe run used the kit's cell models that
+``make build/gls/asap7_cells.v`` writes:
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+     -DEVT_MACRO_PROBE --Mdir OUT --top-module evt_tile_tb -j 4 \
+     rtl/evt_pkg.sv rtl/evt_[!p]*.sv tb/macros/*.sv build/gls/asap7_cells.v \
+     tb/evt_faults_pkg.sv tb/evt_model.sv tb/evt_tile_tb.sv
+   OUT/Vevt_tile_tb +verilator+seed+1 +test=virus +period_ns=1.111
+
+It gave the same instruction count, port duties and run length as the sign-off run. Sign-off's
+power check averages the whole run of 17,149 cycles, setup and drain included.

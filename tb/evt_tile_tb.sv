@@ -757,6 +757,25 @@ interface evt_bench_if;
     if (cycle > max_cycles) bench_fatal($sformatf("run exceeded %0d cycles", max_cycles));
   end
 
+  // ACTIVITY COUNTS
+  // Macro counts are filled only by the probe in the bench module (EVT_MACRO_PROBE).
+  bit           activity_armed;
+  bit           macro_probe = 1'b0;
+  longint       activity_cycles;
+  longint       port_valid[4];                // msg_in, msg_out, mem_req, mem_rsp
+  longint       macro_reads[MACROS];
+  longint       macro_writes[MACROS];
+
+  always @(posedge clk) begin
+    if (activity_armed) begin
+      activity_cycles++;
+      port_valid[0] += longint'(msg_in_valid);
+      port_valid[1] += longint'(msg_out_valid);
+      port_valid[2] += longint'(mem_req_valid);
+      port_valid[3] += longint'(mem_rsp_valid);
+    end
+  end
+
 endinterface
 
 class evt_bench;
@@ -3468,95 +3487,334 @@ class evt_bench;
   endtask
 
   // TEST: VIRUS
+  // Every virus program is 23 instructions of straight-line code, so an event with its switch
+  // cycle takes 24 cycles, an even number. A scratchpad access in an even slot of a program goes
+  // to bank 0 and one in an odd slot to bank 1, so two lanes that meet in a bank once are a cycle
+  // apart afterwards and never meet again. Window stores that make a packet stand at least four
+  // slots apart, which leaves the window ready in time even when the other lane's packet went
+  // first. The instruction two before the yield is an ALU instruction, because a yield waits
+  // behind a scratchpad access in the memory stage, and no loaded value is used within two slots.
   localparam int E_VIRUS = 'hA00;
-  localparam int VIRUS_PROGRAMS = 8;
-  localparam int VIRUS_STRIDE = 'h47;            // spreads entry lines over the cache
-  localparam int E_VIRUS_CONT = 'hC80;
-  localparam int E_VIRUS_INIT = 'hCA0;
+  localparam int VIRUS_LENGTH = 23;
+  localparam int VIRUS_PITCH = 24;             // words from one entry point to the next
+  localparam int VIRUS_PROGRAMS = 8;           // message events, each reads a line
+  localparam int E_VIRUS_CONT = E_VIRUS + VIRUS_PITCH * VIRUS_PROGRAMS;     // two read continuations
+  localparam int E_VIRUS_ALLOC = E_VIRUS_CONT + 2 * VIRUS_PITCH;            // two allocations that terminate
+  localparam int E_VIRUS_INIT = E_VIRUS_ALLOC + 2 * VIRUS_PITCH;
+  localparam int VIRUS_THREADS = 32;
+  localparam int VIRUS_CYCLES = 15000;
+  localparam int VIRUS_BACKLOG = 8;            // activations queued or with outputs still due
+  localparam int VIRUS_REST = 160;             // cycles from a thread's event or response to its next event
+  localparam int VIRUS_SINKS[4] = '{RA, GP, TP, A4};
 
-  task place_virus();
-    org(E_VIRUS_INIT);
-    for (int k = 0; k < 16; k++) put(rv_sw(A0, A1, 4 * k));
+  // A virus thread keeps its 64-byte scratchpad area in s1 and the two continuation entries in sp
+  // and a5, and s0 carries its state from event to event. The area lies at 0x40 + 64 x thread.
+  // Every store goes to row 0 (bytes 0x00 to 0x1F), which then stays in both row buffers, so no
+  // store waits for a write-back and the buffer is written back in the cycles without a load.
+  // Row 0 is never loaded, because the lanes race on it. Loads read rows 2 to 63, which hold
+  // the areas of threads 0 to 30 and are not written after the first event of each thread.
+  int virus_entry;
+  int virus_variant;
+  int virus_sink;
+  bit virus_run;
+  longint virus_sent[VIRUS_THREADS];
+
+  function int virus_slot();
+    return asm_pc - virus_entry;
+  endfunction
+
+  function void virus_begin(int entry, int variant);
+    org(entry);
+    virus_entry = entry;
+    virus_variant = variant;
+    virus_sink = 0;
+  endfunction
+
+  function void virus_end();
+    check(virus_slot() == VIRUS_LENGTH, $sformatf("virus program at 0x%0h has %0d instructions", virus_entry, virus_slot()));
+  endfunction
+
+  // The bank of a scratchpad access follows its slot, address bit 4.
+  function void virus_load_row();
+    int slot;
+    int row;
+    slot = virus_slot();
+    row = 2 + (7 * virus_variant + 5 * slot) % 62;
+    put(rv_lw(VIRUS_SINKS[virus_sink], ZERO, 32 * row + 16 * (slot % 2) + 4 * ((slot / 2 + virus_variant) % 4)));
+    virus_sink = (virus_sink + 1) % 4;
+  endfunction
+
+  function void virus_store_row(int source);
+    int slot;
+    slot = virus_slot();
+    put(rv_sw(source, ZERO, 16 * (slot % 2) + 4 * ((slot / 2 + virus_variant) % 4)));
+  endfunction
+
+  function void virus_load_area(int rd);
+    int slot;
+    slot = virus_slot();
+    put(rv_lw(rd, S1, 32 * ((slot / 2 + virus_variant) % 2) + 16 * (slot % 2) + 4 * ((slot + virus_variant) % 4)));
+  endfunction
+
+  function logic [31:0] virus_mix(int rd, int rs1, int rs2);
+    case (virus_variant % 3)
+      0: return rv_add(rd, rs1, rs2);
+      1: return rv_xor(rd, rs1, rs2);
+      default: return rv_sub(rd, rs1, rs2);
+    endcase
+  endfunction
+
+  function logic [31:0] virus_op(int rd, int rs1, int rs2);
+    case (virus_variant % 6)
+      0: return rv_sll(rd, rs1, rs2);
+      1: return rv_sra(rd, rs1, rs2);
+      2: return rv_or(rd, rs1, rs2);
+      3: return rv_and(rd, rs1, rs2);
+      4: return rv_srl(rd, rs1, rs2);
+      default: return rv_xor(rd, rs1, rs2);
+    endcase
+  endfunction
+
+  // a0 and a1 data, a2 the memory line, a3 the reply's event word. The read continues at sp or
+  // a5 with the line's words as operands.
+  task place_virus_message(int number);
+    virus_begin(E_VIRUS + VIRUS_PITCH * number, number);
+    virus_load_row();
+    put(rv_sw(A2, ZERO, win(OFF_MEM_ADDR)));
+    put(rv_sw(A3, ZERO, win(OFF_SEND_LO)));
+    put(rv_sw(A1, ZERO, win(OFF_SEND_OP0)));
+    put(rv_sw(S0, ZERO, win(OFF_SEND_HI)));
+    virus_load_area(T0);
+    virus_store_row(A0);
+    virus_load_row();
+    put(rv_sw(T0, ZERO, win(OFF_MEM_WRITE)));
+    virus_store_row(A1);
+    virus_load_area(T1);
+    virus_load_row();
+    put(virus_mix(S0, S0, A0));
+    put(rv_sw(S0, ZERO, win(OFF_SEND_HI)));
+    virus_store_row(T1);
+    virus_store_row(A3);
+    virus_load_row();
+    put(rv_sw(number % 2 ? A5 : SP, ZERO, win(OFF_MEM_READ)));
+    virus_load_row();
+    virus_load_row();
+    put(virus_op(T2, T1, A2));
+    put(rv_sw(T2, ZERO, win(OFF_SEND_HI)));
     put(rv_sw(ZERO, ZERO, win(OFF_YIELD)));
-    for (int p = 0; p < VIRUS_PROGRAMS; p++) begin
-      org(E_VIRUS + p * VIRUS_STRIDE);
-      put(rv_lw(T0, A1, 4 * (p % 4)));
-      put(rv_lw(T1, A1, 16 + 4 * (p % 4)));
-      put(rv_add(T0, T0, A0));
-      put(rv_xor(T1, T1, A2));
-      put(rv_sw(T0, A1, 4 * (p % 4)));
-      put(rv_sw(T1, A1, 16 + 4 * ((p + 1) % 4)));
-      put(rv_lw(T2, A1, 32 + 4 * (p % 4)));
-      put(rv_sw(T0, ZERO, win(OFF_SEND_OP0)));
-      put(rv_sw(T1, ZERO, win(OFF_SEND_OP0 + 4)));
-      put(rv_sw(T2, A1, 48 + 4 * (p % 4)));
-      put(rv_sw(A3, ZERO, win(OFF_SEND_LO)));
-      put(rv_sw(T1, ZERO, win(OFF_SEND_HI)));
-      if (p % 4 == 1) begin
-        put(rv_sw(A2, ZERO, win(OFF_MEM_ADDR)));
-        put_li(T2, E_VIRUS_CONT);
-        put(rv_sw(T2, ZERO, win(OFF_MEM_READ)));
-      end
-      if (p % 4 == 2) begin
-        put(rv_sw(A2, ZERO, win(OFF_MEM_ADDR)));
-        put(rv_sw(T0, ZERO, win(OFF_MEM_WRITE)));
-      end
-      put(rv_sw(ZERO, ZERO, win(OFF_YIELD)));
-    end
-    org(E_VIRUS_CONT);
-    put(rv_sw(A0, ZERO, win(OFF_SEND_OP0)));
-    put(rv_sw(A1, ZERO, win(OFF_SEND_OP0 + 4)));
-    put(rv_add(T0, A2, A3));
-    put(rv_sw(T0, ZERO, win(OFF_SEND_LO)));
+    virus_end();
+  endtask
+
+  // The line's words as operands: a0 is the write address and a1 the reply's event word. It
+  // makes two messages and three memory writes, against three and two in a message event, so
+  // that msg_out and mem_req carry about the same load.
+  task place_virus_continuation(int variant);
+    virus_begin(E_VIRUS_CONT + VIRUS_PITCH * variant, VIRUS_PROGRAMS + variant);
+    virus_load_row();
+    put(rv_sw(A0, ZERO, win(OFF_MEM_ADDR)));
+    put(rv_sw(A1, ZERO, win(OFF_SEND_LO)));
+    put(rv_sw(A2, ZERO, win(OFF_SEND_OP0)));
+    put(rv_sw(S0, ZERO, win(OFF_SEND_HI)));
+    virus_load_area(T0);
+    virus_store_row(A3);
+    virus_load_row();
+    put(rv_sw(T0, ZERO, win(OFF_MEM_WRITE)));
+    virus_store_row(A2);
+    virus_load_area(T1);
+    virus_load_row();
+    put(virus_mix(S0, S0, A1));
+    put(rv_sw(S0, ZERO, win(OFF_MEM_WRITE)));
+    virus_store_row(T1);
+    virus_store_row(A0);
+    virus_load_row();
+    put(rv_sw(A3, ZERO, win(OFF_MEM_WRITE)));
+    virus_load_row();
+    virus_load_row();
+    put(virus_op(T2, T1, A3));
+    put(rv_sw(T2, ZERO, win(OFF_SEND_HI)));
+    put(rv_sw(ZERO, ZERO, win(OFF_YIELD)));
+    virus_end();
+  endtask
+
+  // a0 the tag, a1 the memory word, a2 the event word of the first message (HELLO_ENTRY), a3 data.
+  // The first message names the new thread, and the thread terminates at the end.
+  task place_virus_allocation(int variant);
+    virus_begin(E_VIRUS_ALLOC + VIRUS_PITCH * variant, VIRUS_PROGRAMS + 2 + variant);
+    put(rv_lw(T0, ZERO, win(OFF_THREAD_ID)));
+    put(rv_sw(A1, ZERO, win(OFF_MEM_ADDR)));
+    put(rv_sw(A2, ZERO, win(OFF_SEND_LO)));
+    put(rv_sw(T0, ZERO, win(OFF_SEND_OP0)));
+    put(rv_sw(A0, ZERO, win(OFF_SEND_OP0 + 4)));
     put(rv_sw(A3, ZERO, win(OFF_SEND_HI)));
+    virus_store_row(A3);
+    virus_load_row();
+    virus_load_row();
+    put(rv_sw(A3, ZERO, win(OFF_MEM_WRITE)));
+    virus_store_row(A0);
+    virus_load_row();
+    put(virus_mix(S0, A3, A1));
+    put(rv_sw(S0, ZERO, win(OFF_SEND_HI)));
+    virus_load_row();
+    virus_store_row(A1);
+    virus_load_row();
+    put(rv_sw(S0, ZERO, win(OFF_MEM_WRITE)));
+    virus_store_row(A3);
+    virus_load_row();
+    put(virus_op(T2, S0, A0));
+    put(rv_sw(T2, ZERO, win(OFF_SEND_HI)));
+    put(rv_sw(ZERO, ZERO, win(OFF_YIELD_TERM)));
+    virus_end();
+  endtask
+
+  // a1 the thread's area, a2 and a3 data
+  task place_virus();
+    int sources[5];
+    for (int p = 0; p < VIRUS_PROGRAMS; p++) place_virus_message(p);
+    for (int v = 0; v < 2; v++) place_virus_continuation(v);
+    for (int v = 0; v < 2; v++) place_virus_allocation(v);
+    org(E_VIRUS_INIT);
+    put(rv_addi(S1, A1, 0));
+    put(rv_addi(S0, A2, 0));
+    put_li(SP, E_VIRUS_CONT);
+    put_li(A5, E_VIRUS_CONT + VIRUS_PITCH);
+    put(rv_xor(T0, A2, A3));
+    put(rv_sub(T1, A3, A2));
+    put(rv_sll(T2, A2, A3));
+    sources = '{A2, A3, T0, T1, T2};
+    for (int k = 0; k < 16; k++) put(rv_sw(sources[k % 5], A1, 4 * k));
+
+    // The first word of each bank is stored again. The row buffer then holds another row, so the
+    // other three words of the row must come from the macro, and the virus loads check them.
+    put(rv_sw(sources[0], A1, 0));
+    put(rv_sw(sources[4], A1, 16));
     put(rv_sw(ZERO, ZERO, win(OFF_YIELD)));
   endtask
 
-  task test_virus();
-    int threads;
-    int thread;
-    int choice;
-    int last_tag;
-    logic [31:0] word;
-    logic [31:0] instructions;
-    logic [31:0] cycles;
-    longint stop_at;
+  task virus_event(int thread, int number);
+    send_event(thread, E_VIRUS + VIRUS_PITCH * number, $urandom(), $urandom(),
+               DATA_BASE + ($urandom_range(0, 'hFFFF) << 4),
+               lo_word(REPLY_ENTRY, ($urandom_range(0, 3) == 0) ? 8'hFF : 8'($urandom_range(0, 127))));
+    virus_sent[thread] = bus.cycle;
+  endtask
 
-    place_common();
+  task virus_alloc(int variant);
+    send_alloc(E_VIRUS_ALLOC + VIRUS_PITCH * variant, new_tag(), DATA_BASE + ($urandom_range(0, 'hFFFF) << 2),
+               lo_word(HELLO_ENTRY), $urandom());
+  endtask
+
+  // A thread gets a new event only well after its last one and its read response, so that no
+  // event waits at the head for the lane that still owns its thread.
+  function bit virus_ready(int thread);
+    return model.state[thread] == THREAD_LIVE && model.reads_out[thread] == 0 &&
+           bus.cycle - bus.response_cycle[thread] > VIRUS_REST && bus.cycle - virus_sent[thread] > VIRUS_REST;
+  endfunction
+
+  // After about one event in eight a thread is allocated as well.
+  task virus_feeder();
+    int thread;
+    while (virus_run) begin
+      @(posedge bus.clk);
+      for (int attempt = 0; attempt < 8 && bus.tx_queue[0].size() < 2 &&
+           model.open.size() + model.unbound.size() + tx_pending() < VIRUS_BACKLOG; attempt++) begin
+        thread = $urandom_range(0, VIRUS_THREADS - 1);
+        if (!virus_ready(thread)) continue;
+        virus_event(thread, $urandom_range(0, VIRUS_PROGRAMS - 1));
+        if ($urandom_range(0, 7) == 0 && bus.tx_queue[1].size() == 0 && model.unbound.size() < 2)
+          virus_alloc($urandom_range(0, 1));
+      end
+    end
+  endtask
+
+  function real per_cycle(longint count);
+    return real'(count) / real'(bus.activity_cycles);
+  endfunction
+
+  task test_virus();
+    int last_tag;
+    logic [31:0] instr_start;
+    logic [31:0] cycle_start;
+    logic [31:0] instr_end;
+    logic [31:0] cycle_end;
+    logic [31:0] instr_total;
+    logic [31:0] cycle_total;
+    real ipc;
+    real context_reads;
+    real context_writes;
+
     place_virus();
     bus.tx_random_class = 1'b1;
-    bus.rsp_delay_min = 1;
-    bus.rsp_delay_max = 4;
     bus.rsp_reorder = 1'b1;
     bus.mem_seed = $urandom();
-    threads = 48;
-    for (int i = 0; i < threads; i++) begin
-      last_tag = new_tag();
-      send_alloc(E_VIRUS_INIT, last_tag, 32'h200 + 64 * i, 0, 0);
-    end
-    stop_at = bus.cycle + 17000;
+    for (int t = 0; t < VIRUS_THREADS; t++) virus_sent[t] = 0;
 
-    // Random events for threads without a read in flight. Once the long-lived threads hold their
-    // IDs, class 1 carries short-lived threads whose IDs the model learns from their first message.
-    while (bus.cycle < stop_at) begin
-      @(posedge bus.clk);
-      for (int attempt = 0; attempt < 8 && bus.tx_queue[0].size() < 6; attempt++) begin
-        thread = $urandom_range(0, threads - 1);
-        if (model.state[thread] != THREAD_LIVE || model.reads_out[thread] > 0 || bus.cycle - bus.response_cycle[thread] < 16) continue;
-        choice = $urandom_range(0, VIRUS_PROGRAMS - 1);
-        word = lo_word(REPLY_ENTRY, ($urandom_range(0, 3) == 0) ? 8'hFF : 8'($urandom_range(0, 127)));
-        send_event(thread, E_VIRUS + choice * VIRUS_STRIDE, $urandom(), 32'h200 + 64 * thread,
-                   DATA_BASE + ($urandom_range(0, 'hFFFF) << 4), word);
-      end
-      if (model.alloc_auto && model.tid_of_tag(last_tag) >= 0) model.alloc_auto = 1'b0;
-      if (!model.alloc_auto && bus.tx_queue[1].size() < 1 && $urandom_range(0, 7) == 0)
-        send_alloc(E_HELLO_TERM, new_tag(), $urandom(), $urandom(), $urandom());
+    // The gateway answers at once while the cache fills, which keeps the run short.
+    bus.rsp_delay_min = 1;
+    bus.rsp_delay_max = 1;
+
+    // threads and their areas
+    for (int i = 0; i < VIRUS_THREADS; i++) begin
+      last_tag = new_tag();
+      send_alloc(E_VIRUS_INIT, last_tag, 32'h40 + 64 * i, $urandom(), $urandom());
     end
-    wait_quiet("virus drain", 2500, 24);
-    axi_read(12'h030, instructions);
-    axi_read(12'h034, cycles);
-    $display("virus: %0d instructions in %0d cycles, %0.3f per cycle and lane, class 0 credit waits %0d", instructions, cycles, real'(instructions) / real'(cycles) / LANES, bus.tx_starved[0]);
+    while (model.tid_of_tag(last_tag) < 0) @(posedge bus.clk);
+    model.alloc_auto = 1'b0;
+
+    // One pass over every program warms the cache. Its loads of other threads' areas may run
+    // before those areas are written, which is harmless because their data goes nowhere.
+    for (int p = 0; p < VIRUS_PROGRAMS; p++) virus_event(p, p);
+    for (int v = 0; v < 2; v++) virus_alloc(v);
+    wait_quiet("virus warm-up");
+
+    // Responses come late enough that the reading activation has ended and its thread is idle.
+    bus.rsp_delay_min = 30;
+    bus.rsp_delay_max = 60;
+    virus_run = 1'b1;
+    fork
+      virus_feeder();
+    join_none
+    wait_cycles(100);
+    axi_read(12'h030, instr_start);
+    axi_read(12'h034, cycle_start);
+    bus.activity_cycles = 0;
+    bus.port_valid = '{0, 0, 0, 0};
+    for (int k = 0; k < MACROS; k++) begin
+      bus.macro_reads[k] = 0;
+      bus.macro_writes[k] = 0;
+    end
+    bus.activity_armed = 1'b1;
+    wait_cycles(VIRUS_CYCLES);
+    bus.activity_armed = 1'b0;
+    axi_read(12'h030, instr_end);
+    axi_read(12'h034, cycle_end);
+    virus_run = 1'b0;
+    wait_quiet("virus drain", 4000, 24);
+
+    ipc = real'(instr_end - instr_start) / real'(cycle_end - cycle_start) / LANES;
+    $display("virus: %0d instructions in %0d cycles, %0.4f per cycle and lane", instr_end - instr_start, cycle_end - cycle_start, ipc);
+    $display("virus: valid duty over %0d cycles, msg_in %0.3f, msg_out %0.3f, mem_req %0.3f, mem_rsp %0.3f", bus.activity_cycles,
+             per_cycle(bus.port_valid[0]), per_cycle(bus.port_valid[1]), per_cycle(bus.port_valid[2]), per_cycle(bus.port_valid[3]));
+    if (bus.macro_probe) begin
+      context_reads = 0.0;
+      context_writes = 0.0;
+      for (int k = 0; k < 8; k++) begin
+        context_reads += per_cycle(bus.macro_reads[MAC_CTX0 + k]) / 8.0;
+        context_writes += per_cycle(bus.macro_writes[MAC_CTX0 + k]) / 8.0;
+      end
+      $display("virus: accesses per cycle and macro, reads and writes");
+      $display("virus:   context store (8)      %0.3f %0.3f", context_reads, context_writes);
+      $display("virus:   event queue            %0.3f %0.3f", per_cycle(bus.macro_reads[MAC_EVQ]), per_cycle(bus.macro_writes[MAC_EVQ]));
+      for (int k = 0; k < 2; k++)
+        $display("virus:   operand buffer %0d       %0.3f %0.3f", k, per_cycle(bus.macro_reads[MAC_OPB0 + k]), per_cycle(bus.macro_writes[MAC_OPB0 + k]));
+      $display("virus:   instruction cache      %0.3f %0.3f", per_cycle(bus.macro_reads[MAC_ICACHE]), per_cycle(bus.macro_writes[MAC_ICACHE]));
+      for (int k = 0; k < 2; k++)
+        $display("virus:   scratchpad bank %0d      %0.3f %0.3f", k, per_cycle(bus.macro_reads[MAC_SPM0 + k]), per_cycle(bus.macro_writes[MAC_SPM0 + k]));
+    end
     check_counters("end of virus");
+    axi_read(12'h030, instr_total);
+    axi_read(12'h034, cycle_total);
+    $display("virus: whole run %0d instructions in %0d cycles, %0.4f per cycle and lane", instr_total, cycle_total,
+             real'(instr_total) / real'(cycle_total) / LANES);
+    $display("FIGURE virus_ipc_per_lane %0.4f", ipc);
   endtask
 
   // RUN SELECTION
@@ -3652,6 +3910,39 @@ module evt_tile_tb;
       end
     join_none
   end
+
+`ifdef EVT_MACRO_PROBE
+  // MACRO ACCESS PROBE
+  // It reaches inside the tile, so it is built only for the virus figures and never for the
+  // sign-off or gate-level runs.
+  initial bus.macro_probe = 1'b1;
+
+  for (genvar k = 0; k < 8; k++) begin : g_context_probe
+    always @(posedge bus.clk) begin
+      if (bus.activity_armed) begin
+        bus.macro_reads[MAC_CTX0 + k] += longint'(dut.u_context_store.g_ctx[k].u_ram.u_macro.ren_in);
+        bus.macro_writes[MAC_CTX0 + k] += longint'(dut.u_context_store.g_ctx[k].u_ram.u_macro.wen_in);
+      end
+    end
+  end
+
+  always @(posedge bus.clk) begin
+    if (bus.activity_armed) begin
+      bus.macro_reads[MAC_EVQ] += longint'(dut.u_event_queue.u_evq.u_macro.ren_in);
+      bus.macro_writes[MAC_EVQ] += longint'(dut.u_event_queue.u_evq.u_macro.wen_in);
+      bus.macro_reads[MAC_OPB0] += longint'(dut.u_event_queue.u_opb0.u_macro.ren_in);
+      bus.macro_writes[MAC_OPB0] += longint'(dut.u_event_queue.u_opb0.u_macro.wen_in);
+      bus.macro_reads[MAC_OPB0 + 1] += longint'(dut.u_event_queue.u_opb1.u_macro.ren_in);
+      bus.macro_writes[MAC_OPB0 + 1] += longint'(dut.u_event_queue.u_opb1.u_macro.wen_in);
+      bus.macro_reads[MAC_ICACHE] += longint'(dut.u_fetch.u_icache.u_macro.ce_in & ~dut.u_fetch.u_icache.u_macro.we_in);
+      bus.macro_writes[MAC_ICACHE] += longint'(dut.u_fetch.u_icache.u_macro.ce_in & dut.u_fetch.u_icache.u_macro.we_in);
+      bus.macro_reads[MAC_SPM0] += longint'(dut.u_spm.u_bank0.u_macro.ce_in & ~dut.u_spm.u_bank0.u_macro.we_in);
+      bus.macro_writes[MAC_SPM0] += longint'(dut.u_spm.u_bank0.u_macro.ce_in & dut.u_spm.u_bank0.u_macro.we_in);
+      bus.macro_reads[MAC_SPM0 + 1] += longint'(dut.u_spm.u_bank1.u_macro.ce_in & ~dut.u_spm.u_bank1.u_macro.we_in);
+      bus.macro_writes[MAC_SPM0 + 1] += longint'(dut.u_spm.u_bank1.u_macro.ce_in & dut.u_spm.u_bank1.u_macro.we_in);
+    end
+  end
+`endif
 
   // MAIN
   initial begin

@@ -109,8 +109,10 @@ Known weaknesses:
 - An intermittent `reset_core` failure (a read response's activation ran ahead of an earlier
   event of the same thread) was seen once with an intermediate fetch design and was not seen again
   on the final RTL over 300 seeds. Its cause was not found.
-- The virus run reaches about 0.72 instructions per cycle per lane, because the tile stops
-  returning message credits while it is busy, so not every lane issues every cycle.
+- The virus run issues 0.958 instructions per cycle and lane, but the macros and the ports fall
+  short of "every cycle" for architectural reasons (doc/power.rst, Virus workload), so power and
+  IR drop are signed at that load. Its stores to row 0 of the scratchpad are not checked, since
+  the lanes race on that row.
 - The M8 and M9 straps rely on reading the kit's M8 and M9 spacing rules as width-based
   (doc/power.rst).
 - Three faults planted in the head-state logic were not caught by the testbench
