@@ -319,7 +319,7 @@ the definition for these reasons:
   packet, so an event makes five packets. Two lanes then offer 20 flits in 24 cycles to
   ``msg_out`` and ``mem_req`` together.
 
-The figures come from two runs, with seed 1, of an uncommitted change on top of commit 09ac72e.
+The figures come from two runs, with seed 1, of the testbench of commit 8641b75.
 The instructions per cycle and the port duties are printed by the virus run of
 ``signoff run signoff/evt_tile.toml --only bench -j 4``, which reported
 ``bench_virus_ipc_per_lane`` = 0.9583. The sign-off bench may not reach inside the tile, so the
@@ -337,3 +337,29 @@ macro accesses are counted on the macro pins by a probe that the testbench build
 
 It gave the same instruction count, port duties and run length as the sign-off run. Sign-off's
 power check averages the whole run of 17,149 cycles, setup and drain included.
+
+Power and drop at this load
+---------------------------
+
+``signoff run signoff/evt_tile.toml --only power,ir`` with this testbench, on the routed tile of
+the first ``make signoff`` build of commit dab8704 (database written before extraction), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - virus before (that build's own run)
+     - virus of 8641b75
+   * - power at TT
+     - 107.33 mW
+     - 107.88 mW (macros 89.53, clock 6.79, leakage 2.19 mW)
+   * - static drop, VDD
+     - 1.92%
+     - 1.91% (13.4 mV)
+   * - static drop, VSS
+     - 1.88%
+     - 1.88% (13.2 mV)
+
+The macros give 89.5 of the 107.9 mW, and the total rose by 0.5 mW. Both drops stay under the
+2.4% limit, the worst at the first context macro, so the grid needed no change. The power of the
+current build is judged again by its own sign-off run.
