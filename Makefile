@@ -10,10 +10,10 @@ ROUTE_THREADS ?= 12
 # first five rounds took 2 h 30 min at 12 threads and ended at 296 violations in the lane band (runs/route.rst), so
 # 8 rounds bound the run that `make signoff` makes from a clean checkout to one working session.
 export ROUTE_END_ITER ?= 8
-# ECO_REPAIR = 1 repairs the extracted routed tile in place; 0 passes it to the final stage unrepaired, with the misses
-# reported. The repair is off by default: its trial on the routed tile took wires off 8,254 nets, and the detailed
-# route that followed had done a fifth of its first round after 25 minutes (runs/route.rst).
-export ECO_REPAIR ?= 0
+# The ECO stage repairs the extracted routed tile in rounds, at most ECO_ROUNDS (flow/eco.tcl). ECO_REPAIR = 0 passes
+# the routed database on unrepaired, with its misses reported.
+export ECO_REPAIR ?= 1
+export ECO_ROUNDS ?= 3
 export DESIGN_JSON ?= design.json
 export SDC ?= constraints/evt_tile.func.sdc
 export PDN_TCL ?= flow/pdn.tcl
@@ -72,10 +72,10 @@ $(eval $(call stamp,4_place,flow/common.tcl flow/place.tcl $(wildcard constraint
 $(eval $(call stamp,4_scan,flow/common.tcl flow/scan_stitch.tcl,))
 $(eval $(call stamp,5_tree,flow/common.tcl flow/scan_repair.tcl flow/clock_balance.tcl flow/tree.tcl $(wildcard constraints/*.sdc),$(SDC)))
 $(eval $(call stamp,5_cts,flow/common.tcl flow/scan_repair.tcl flow/cts.tcl $(wildcard constraints/*.sdc),$(SDC)))
-$(eval $(call stamp,6_groute,flow/common.tcl flow/scan_repair.tcl flow/groute_repair.tcl flow/groute.tcl $(wildcard constraints/*.sdc),$(SDC)))
-$(eval $(call stamp,6_fill,flow/common.tcl flow/scan_repair.tcl flow/fill.tcl $(wildcard constraints/*.sdc),$(SDC)))
+$(eval $(call stamp,6_groute,flow/common.tcl flow/scan_repair.tcl flow/groute_repair.tcl flow/layer_rc.tcl flow/groute.tcl $(wildcard constraints/*.sdc),$(SDC)))
+$(eval $(call stamp,6_fill,flow/common.tcl flow/scan_repair.tcl flow/layer_rc.tcl flow/fill.tcl $(wildcard constraints/*.sdc),$(SDC)))
 $(eval $(call stamp,6_route,flow/common.tcl flow/route.tcl,$(ROUTE_THREADS) $(ROUTE_END_ITER)))
-$(eval $(call stamp,6_eco,flow/common.tcl flow/scan_repair.tcl flow/clock_balance.tcl flow/eco.tcl $(wildcard constraints/*.sdc),$(SDC) $(ROUTE_THREADS) $(ECO_REPAIR)))
+$(eval $(call stamp,6_eco,flow/common.tcl flow/scan_repair.tcl flow/groute_repair.tcl flow/extract.tcl flow/eco.tcl $(wildcard constraints/*.sdc),$(SDC) $(ROUTE_THREADS) $(ROUTE_END_ITER) $(ECO_REPAIR) $(ECO_ROUNDS)))
 $(eval $(call stamp,6_final,flow/common.tcl flow/final.tcl,))
 $(eval $(call stamp,6_gds,,$(FLOW_HOME)))
 
@@ -126,7 +126,7 @@ $(OUT)/6_route.odb: $(OUT)/6_route.inputs $(OUT)/6_fill.odb
 # The ECO stage repairs what the extracted routed tile misses, and passes it on unchanged when nothing does.
 $(OUT)/6_eco.odb: $(OUT)/6_eco.inputs $(OUT)/6_route.odb
 	NUM_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(OUT)/logs/6_eco.log
-	@cat $(OUT)/reports/6_eco_before.txt
+	@cat $(OUT)/reports/6_eco_final.txt
 
 $(OUT)/6_final.odb: $(OUT)/6_final.inputs $(OUT)/6_eco.odb
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(OUT)/logs/6_final.log

@@ -1,32 +1,53 @@
 # ECO ON THE ROUTED DATABASE
-# Misses of the extracted tile (setup, hold, slew, capacitance, antennas, early clock leaves) are repaired in place, and
-# only new or resized cells move. With nothing to repair the database passes through unchanged.
+# Misses of the extracted tile (setup, hold, slew, capacitance, antennas) are repaired in rounds on the routed
+# database. A round repairs, legalises only new and resized cells, reroutes the changed nets incrementally and
+# extracts again. Rounds repeat while anything misses and stop when one makes no progress. The best round is kept.
 set lib_corners {ss ff}
 source flow/common.tcl
 source flow/scan_repair.tcl
-source flow/clock_balance.tcl
+source flow/groute_repair.tcl
 read_db $out/6_route.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 free_scan_enable
 source $platform/setRC.tcl
 
+# LAYERS
+# As in the groute stage.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.2
+set_global_routing_layer_adjustment M3 0.1
+set_global_routing_layer_adjustment M5 0.1
+
 set block [ord::get_db_block]
-set balance_quantile 0.9
-set balance_tolerance 6
 set setup_margin 5
 set hold_margin 5
 set scan_hold_margin 5
+set rounds $::env(ECO_ROUNDS)
+
+# The routed database passes on first, and each round that gains replaces it. Every database is written before the
+# next extraction, which runs in a session of its own (flow/extract.tcl), since extract_parasitics drops the router's
+# patches from the database it works on.
+write_db $out/6_eco.odb
 
 # EXTRACTION
-# One RC corner serves both library corners, read for each so that neither corner keeps the other's delays.
-define_process_corner -ext_model_index 0 X
-proc extract {tag} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::out/6_eco_$tag.spef
-  foreach corner $::lib_corners {
-    read_spef -corner $corner $::out/6_eco_$tag.spef
+proc extract {database tag} {
+  set spef $::out/6_eco_$tag.spef
+  set log $::out/logs/6_eco_extract_$tag.log
+  if {[catch {exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef \
+                openroad -exit -no_init -threads $::env(NUM_THREADS) flow/extract.tcl >& $log} message]} {
+    utl::error FLW 85 "Extraction of $database failed ($message), see $log."
   }
+  read_extraction $spef
+}
+
+# The nets that the resizer changes are then estimated from placement.
+proc read_extraction {spef} {
+  set ::extraction $spef
+  foreach corner $::lib_corners {
+    read_spef -corner $corner $spef
+  }
+  est::set_parasitics_src placement
 }
 
 proc electrical_violations {} {
@@ -40,135 +61,156 @@ proc electrical_violations {} {
   return $count
 }
 
+proc eco_state {} {
+  return [dict create setup [sta::worst_slack -max] hold [sta::worst_slack -min] \
+            tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+            electrical [electrical_violations] antennas [check_antennas]]
+}
+
 proc slack_report {tag} {
   set file [open $::reports/6_eco_$tag.txt w]
   foreach corner $::lib_corners {
     puts $file [format "setup_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
     puts $file [format "hold_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -min]]
   }
-  puts $file [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-  puts $file [format "electrical_violations %d" [electrical_violations]]
-  puts $file [format "antenna_violations %d" [check_antennas]]
+  set state [eco_state]
+  puts $file [format "setup_tns_ps %.1f" [dict get $state tns]]
+  puts $file [format "electrical_violations %d" [dict get $state electrical]]
+  puts $file [format "antenna_violations %d" [dict get $state antennas]]
+  puts $file [format "instances %d" [llength [$::block getInsts]]]
   close $file
   set file [open $::reports/6_eco_$tag.txt]
   puts [read $file]
   close $file
+  return $state
 }
 
-extract before
-slack_report before
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-set electrical [electrical_violations]
-set antennas [check_antennas]
-set leaves [report_leaf_spread clk extracted]
-set target [latency_quantile [dict values $leaves] $balance_quantile]
-set early 0
-foreach latency [dict values $leaves] {
-  if {$target - $latency > $balance_tolerance} {
-    incr early
-  }
+proc misses {state} {
+  return [expr {[dict get $state setup] < 0 || [dict get $state hold] < 0 || [dict get $state electrical] > 0 ||
+                [dict get $state antennas] > 0}]
 }
 
-# ECO_REPAIR = 0 reports the misses and passes the routed database on unchanged.
-if {!$::env(ECO_REPAIR)} {
-  utl::info FLW 84 "ECO repair is off: the routed database passes on unchanged."
-} elseif {$setup >= $setup_margin && $hold >= $hold_margin && $electrical == 0 && $antennas == 0 && $early == 0} {
-  utl::info FLW 80 "The routed tile meets timing, slew, capacitance, antenna rules and the leaf balance: no ECO."
-} else {
-  utl::info FLW 81 [format "ECO: setup %.1f ps, hold %.1f ps, %d slew or capacitance, %d antenna violations, %d early clock leaves." \
-    $setup $hold $electrical $antennas $early]
-
-  # Each net's pins and each cell's master and place, before the edits.
-  proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    return [lsort $pins]
+# A round gains when a worst slack rises by 1 ps or the electrical misses fall, and neither slack falls by more than
+# 2 ps.
+proc gains {state best} {
+  set setup_gain [expr {min(0.0, [dict get $state setup]) - min(0.0, [dict get $best setup])}]
+  set hold_gain [expr {min(0.0, [dict get $state hold]) - min(0.0, [dict get $best hold])}]
+  set electrical_gain [expr {[dict get $best electrical] - [dict get $state electrical]}]
+  if {$setup_gain < -2 || $hold_gain < -2} {
+    return 0
   }
-  set before {}
-  foreach net [$block getNets] {
+  return [expr {$setup_gain >= 1 || $hold_gain >= 1 || $electrical_gain > 0}]
+}
+
+# Each net's pins and each cell's master and place, before the edits.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+                    [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+proc net_signatures {} {
+  set signatures {}
+  foreach net [$::block getNets] {
     if {[$net isSpecial]} continue
-    dict set before [$net getName] [net_signature $net]
+    dict set signatures [$net getName] [net_signature $net]
   }
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
+  return $signatures
+}
 
+# REPAIR ROUND
+# Setup first, then the scan inputs' hold with delay cells and hold at both corners, then slew and capacitance. The
+# kit has no antenna rules, so antennas are only counted.
+# scan_mode is held by case analysis, so repair would skip its net to every clock gate's test enable: it is freed for
+# repair_design alone. New and changed nets are estimated from placement until the next extraction.
+proc repair_round {round} {
+  set signatures [net_signatures]
+  set masters [cell_masters]
+
+  # Fillers are removed ahead of reading the extraction again, since a change after it leaves the parasitics
+  # inconsistent for the resizer (EST-0104).
   remove_fillers
-  global_route -start_incremental
-  if {$early} {
-    balance_leaves clk $balance_quantile $balance_tolerance 4 ""
-  }
-  # scan_mode is held by case analysis, so repair would skip its net to every clock gate's test enable, whose slew then
-  # misses at SS. It is freed for repair_design alone.
+  read_extraction $::extraction
+  repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -skip_gate_cloning
+  rename estimate_parasitics estimate_parasitics_kept
+  proc estimate_parasitics {args} {}
+  repair_scan_hold $::scan_hold_margin 4 "" eco${round}_scan_hold
+  rename estimate_parasitics ""
+  rename estimate_parasitics_kept estimate_parasitics
+  repair_timing -hold -hold_margin $::hold_margin
   unset_case_analysis [get_ports scan_mode]
   repair_design
   set_case_analysis 0 [get_ports scan_mode]
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  # The scan hold repair re-estimates parasitics after each round. Here the extracted ones stand, and a new net has
-  # none until the next extraction, which shortens its delay and so is pessimistic for hold.
-  rename estimate_parasitics estimate_parasitics_kept
-  proc estimate_parasitics {args} {}
-  repair_scan_hold $scan_hold_margin 4 "" eco_scan_hold
-  rename estimate_parasitics ""
-  rename estimate_parasitics_kept estimate_parasitics
-  repair_timing -hold -hold_margin $hold_margin
-  if {$antennas} {
-    repair_antennas -iterations 3
-  }
 
-  # Only new and resized cells move in legalisation.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_changed_cells $masters
+  filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+                    FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
   check_placement -verbose
+  global_connect
+  check_supply_pins
 
+  # The repair runs before the incremental global route starts, since with global routes loaded the resizer builds
+  # buffer trees from them, and that fails on nets with a load in the driver's routing cell (RSZ-0074). Each changed
+  # net is then marked for the global router by connecting its pins again, and its wires are taken out.
+  global_route -start_incremental
   set changed 0
-  foreach net [$block getNets] {
+  foreach net [$::block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
     incr changed
   }
-  utl::info FLW 82 "Wires taken out of $changed new or changed nets."
-  global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+  utl::info FLW 82 "ECO round $round: wires taken out of $changed new or changed nets."
+  global_route -end_incremental
 
-  set_routing_layers -signal M2-M7 -clock M4-M7
   detailed_route \
-    -output_drc $reports/6_eco_drc.rpt \
+    -output_drc $::reports/6_eco_drc_$round.rpt \
     -or_seed 42 \
+    -droute_end_iter $::env(ROUTE_END_ITER) \
     -drc_report_iter_step 5 \
     -verbose 1
-
-  filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
-                    FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-  check_placement -verbose
-  global_connect
-  check_supply_pins
   if {![design_is_routed]} {
-    utl::error FLW 83 "The design has unrouted nets after the ECO."
+    utl::error FLW 83 "The design has unrouted nets after ECO round $round."
   }
-  extract after
-  slack_report after
 }
 
-check_antennas -report_file $reports/6_eco_antennas.rpt
-write_db $out/6_eco.odb
+# ROUNDS
+extract $out/6_eco.odb round0
+set best [slack_report round0]
+set best_round 0
+if {!$::env(ECO_REPAIR)} {
+  utl::info FLW 84 "ECO repair is off: the routed database passes on unchanged."
+} elseif {![misses $best]} {
+  utl::info FLW 80 "The routed tile meets timing, slew, capacitance and antenna rules: no ECO."
+} else {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    utl::info FLW 81 [format "ECO round %d: setup %.1f ps, hold %.1f ps, %d slew or capacitance, %d antenna violations." \
+      $round [dict get $best setup] [dict get $best hold] [dict get $best electrical] [dict get $best antennas]]
+    repair_round $round
+    write_db $out/6_eco_round$round.odb
+    extract $out/6_eco_round$round.odb round$round
+    set state [slack_report round$round]
+    if {![gains $state $best]} {
+      utl::info FLW 86 "ECO round $round made no progress; round $best_round is kept."
+      break
+    }
+    file copy -force $out/6_eco_round$round.odb $out/6_eco.odb
+    set best $state
+    set best_round $round
+    if {![misses $state]} break
+  }
+}
+file copy -force $reports/6_eco_round$best_round.txt $reports/6_eco_final.txt
+utl::info FLW 87 "ECO stage keeps round $best_round."

@@ -100,3 +100,45 @@ From ``scripts/signoff.sh``, on the routed netlist and, for the clock tree, the 
   after this build.
 
 ``make signoff`` exited non-zero, as ``scripts/signoff.sh`` does while any own check fails.
+
+Routing, DRC and LVS with the database written before extraction
+-----------------------------------------------------------------
+
+The ECO stage of this build read ``6_route.odb``, ran ``extract_parasitics`` and only then wrote
+``6_eco.odb``, from which the final stage wrote the DEF and the GDS. Extraction drops the
+router's patches from the database it works on, and the markers that the router never counted
+(minimum area on M2, corner spacing, V1.M2.EN.2) fit that cause. The ECO stage now writes every
+database before any extraction, and extracts in a session of its own (``flow/extract.tcl``) that
+writes only the SPEF.
+
+The rerun took this build's ``6_route.odb`` unchanged as ``6_eco.odb``, ran ``flow/final.tcl``
+and the GDS step of main's Makefile (commit 23e6d57 and the uncommitted ECO change), and then
+``signoff run signoff/evt_tile.toml --only routing,drc,lvs -j 8`` with its own output folder.
+No new route was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ECO stage extracting in place
+     - database written first
+   * - routing
+     - 1 short, 33,852 minimum-area, 16,568 corner-spacing and 59 other markers
+     - 1 short (``Short/M3``, VDD to ``g_lane[0].u_lane/_01819_`` at 36.017 89.910 um)
+   * - drc
+     - V1.M2.EN.2 17,741, M3.S.6 2,512, M2.S.6 638, V1.S.3 38, M2.S.2 3, 4 M2 shapes missing
+     - clean in every window (the pending row is now flagged for removal)
+   * - lvs
+     - the short and the 4 missing M2 shapes
+     - the short alone
+
+The short is one of the router's own two violations after its ninth round
+(``reports/6_route_drc.rpt``)::
+
+    violation type: Short
+    	srcs: net:g_lane\[0\].u_lane/_01819_ net:VDD
+    	bbox = (36.0150, 89.8930) - (36.0180, 89.9270) on Layer M3
+
+It is a signal wire on M3 touching the M3 pad of a VDD via stack from M5 down to the rails,
+left because ``ROUTE_END_ITER`` stopped the router at nine rounds. The ECO stage's rounds now
+route again from the routed database, and the route writes its markers every round.

@@ -71,7 +71,8 @@ def main():
     cts = slack_file(reports / "5_cts_slack.txt")
     before_repair = slack_file(reports / "6_groute_before_repair.txt")
     groute = slack_file(reports / "6_groute_slack.txt")
-    eco = slack_file(reports / "6_eco_before.txt")
+    eco = slack_file(reports / "6_eco_round0.txt")
+    eco_final = slack_file(reports / "6_eco_final.txt")
     overflow, overflow_line = grt_overflow(logs / "6_groute.log")
     rounds = drt_rounds(logs / "6_route.log")
 
@@ -87,6 +88,8 @@ def main():
         (f"route ({len(rounds)} rounds)", "", "", "", "", f"{rounds[-1]:,} (router)", ""),
         ("eco (extracted, before any repair)", fmt(eco["setup_ss_ps"]), fmt(eco["setup_tns_ps"]), fmt(eco["hold_ff_ps"]),
          "", "", ""),
+        ("eco (extracted, round kept)", fmt(eco_final["setup_ss_ps"]), fmt(eco_final["setup_tns_ps"]),
+         fmt(eco_final["hold_ff_ps"]), "", "", ""),
     ]
     header = ("stage", "WNS SS (ps)", "TNS (ps)", "hold FF (ps)", "overflow", "DRC", "area")
 

@@ -56,12 +56,6 @@ reason = "scan chains are stitched by placement after synthesis, and the scan fl
 
 # CROSSINGS
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so rst_n drives the resets directly during scan test"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 reason = "asserted asynchronously and released through evt_reset_sync in each of the clk and cfg_clk domains"
