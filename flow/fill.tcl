@@ -9,6 +9,8 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 free_scan_enable
 source $platform/setRC.tcl
+# Layer values fitted to the extraction of a routed build (runs/rc_correlation.rst).
+source flow/layer_rc.tcl
 
 # FILL
 # Every row gap is filled ahead of detailed routing, decap first, so that the router sees the fill's rails. Each Vt

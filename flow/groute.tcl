@@ -7,6 +7,8 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 free_scan_enable
 source $platform/setRC.tcl
+# Layer values fitted to the extraction of a routed build (runs/rc_correlation.rst).
+source flow/layer_rc.tcl
 
 # LAYERS
 # Signals use M2 to M7 and the clock M4 to M7. M8 and M9 carry power alone. The demand is vertical, between the context
@@ -27,14 +29,16 @@ foreach net [[ord::get_db_block] getNets] {
 
 # GLOBAL ROUTE AND REPAIR
 # The tree stage leaves 10 ps of setup and 15 ps of hold margin on placement parasitics. On global-route parasitics
-# setup misses by about 150 ps, so setup and hold are repaired here (flow/groute_repair.tcl) with 30 ps of setup and
-# 10 ps of hold margin, and what detailed routing takes after that is reported on extracted parasitics in the ECO
-# stage. repair_design does not run here: its first pass over 82,185 nets had not ended after 25 minutes.
+# setup misses by about 150 ps, so setup and hold are repaired here (flow/groute_repair.tcl) with 30 ps of setup,
+# 15 ps of hold and 20 ps of scan-input hold margin. On the fitted layer values the estimate still reads clock skew
+# about 13 ps short of extraction, and the last extracted hold misses were 20 ps on scan inputs (runs/rc_correlation.rst,
+# runs/signoff_run.rst). What detailed routing takes after that is repaired on extracted parasitics in the ECO stage.
+# repair_design does not run here: its first pass over 82,185 nets had not ended after 25 minutes.
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/6_groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 groute_slack_report $reports/6_groute_before_repair.txt
-repair_on_global_routes 30 10 10
+repair_on_global_routes 30 15 20
 groute_slack_report $reports/6_groute_after_repair.txt
 report_design_area
 write_db $out/6_groute.odb
