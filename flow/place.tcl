@@ -19,13 +19,8 @@ set_case_analysis 0 $scan_pins
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # REPAIR
-# Fanout is capped at 24 while the design is repaired. On the first make signoff build the global-route estimate gave
-# nets of more than 30 sinks 0.55 of their extracted wire delay, and those nets carried two thirds of the wire delay on
-# the worst setup paths (runs/rc_correlation.rst): the estimate can't see how far the detailed route's tree runs from
-# the driver to the last sink. Buffer trees keep every net in the range where the estimate holds.
 estimate_parasitics -placement
 unset_case_analysis $scan_pins
-set_max_fanout 24 [current_design]
 repair_design
 set_case_analysis 0 $scan_pins
 
