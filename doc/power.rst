@@ -206,7 +206,9 @@ Not covered
 - The table above is from a stand-in with the planned core (177.12 x 142.02 um) and macro
   positions, because the flow's floorplan database did not exist yet. On the flow's floorplan at
   two lanes (die 202.66 x 163.08 um), with offsets in 10 um steps and the edge offsets, the worst
-  drops were 1.91% on VDD and 1.96% on VSS (the IR estimate record under runs/).
+  drops were 1.91% on VDD and 1.96% on VSS (the IR estimate record under runs/). On the die
+  trimmed to 205.038 x 164.030 um they were 1.90% on VDD at (95.15, 44.61) and 1.94% on VSS at
+  (45.75, 45.21), and sign-off's sources are those of these two offsets.
 - The pad size is assumed. Pads larger than 16 um reach tiles from further out and lower the worst
   case.
 - Abutted tiles whose meshes joined at their edges would feed each other's corners. The estimate,

@@ -164,3 +164,26 @@ offsets in 10 um steps in both axes plus the edge offsets, on 4 jobs:
 The lane band found on this floorplan covers more rows, so at the same 80 mW the rows outside it
 carry less power than in the first run. The worst drop of each rail is again at an edge offset.
 This is still an estimate: no placed cell, no power from simulation and no sign-off IR check.
+
+Rerun on the trimmed die
+------------------------
+
+The die was trimmed to 205.038 x 164.030 um (1.25:1) with the core, rows and macros kept, so the
+grid moved 0.54 um south against the die's origin. We ran the estimate again on the power grid
+database of that floorplan (``3_pdn.odb`` of the build of commit a945316, copied to
+``build/power/3_pdn_trim.odb``), with the same steps, on 3 jobs::
+
+    python3 scripts/ir_estimate.py --db build/power/3_pdn_trim.odb --out build/power/trim --x-step 10 --y-step 10 --jobs 3
+
+    die                 205.04 x 164.03 um
+    power               80.0 mW: macros 27.0, lanes 47.9 over 10645 um2 (4.50 W/mm2), other rows 5.1 over 9307 um2 (0.55 W/mm2)
+    bumps               50 um checkerboard, 16 um pads, 162 offsets
+    M7 on mesh tracks   0
+    VDD  worst         13.30 mV, 1.900% at x95.15_y44.61 (best 0.679% at x60_y0)
+    VSS  worst         13.60 mV, 1.943% at x45.75_y45.21 (best 0.694% at x10.37_y0)
+    run time            prepare 43 s, 324 solves on 3 jobs 3423 s, total 3632 s
+    IR ESTIMATE PASS
+
+The worst offsets moved 0.54 um in y with the grid, and the drops are within 0.02 points of the
+untrimmed die. ``signoff/evt_tile.power.toml`` now holds the feed points of these two offsets.
+
