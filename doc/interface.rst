@@ -19,6 +19,12 @@ one-cycle pulse on bit ``c`` of ``_credit`` when the flit leaves its buffer. Eac
 credits, so ``_ready`` never depends on the buffer's fill. A packet is a head flit
 (``_head`` = 1) and the body flit that follows it in the same class.
 
+``msg_out_head``, ``msg_out_class``, ``msg_out_data``, ``mem_req_head`` and ``mem_req_data`` have
+no reset and are unknown after power-up until the first flit. A receiver takes them only in a
+cycle in which ``_valid`` is high, and needs no other qualifier. ``_valid`` is low from the
+assertion of ``rst_n`` until the tile offers its first flit, and the head, class and data flops
+are written on the edge on which ``_valid`` rises.
+
 .. list-table:: Message ports (north edge, ``clk``)
    :header-rows: 1
 
@@ -609,6 +615,11 @@ TAP
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Test-Logic-Reset selects
 ``IDCODE``, ``0x1E7E_0001``.
+
+``tdo`` changes on the falling edge of ``tck`` and has no reset. It is defined at every rising
+edge at which the controller is in Shift-IR or Shift-DR, the only states in which IEEE 1149.1
+drives TDO. Elsewhere it may be unknown, in Test-Logic-Reset after power-up too, so the chip's TAP
+takes it only in those two states.
 
 .. list-table:: Instructions
    :header-rows: 1

@@ -89,11 +89,13 @@ The scratchpad macros have no write mask, so every store is a read-modify-write.
 buffer per bank merges stores and writes back in the bank's next free cycle. Each bank grants one
 lane per cycle in round-robin order.
 
-The instruction cache serves one line per cycle. Entry points can be any word, so a
-16-instruction event spans 4.75 lines on average (its 16 words start at any of the 4 positions of
-a line: 16/4 + 3/4). Three lanes at 16/17 then use 3 x 16/17 x 4.75/16 = 0.84 of the cache's
-cycles before fills, and four lanes 1.12, which one read per cycle cannot serve. ``LANES`` is
-therefore at most 3 unless fetch is widened.
+The instruction cache serves one line per cycle. While a lane runs from a line buffer, fetch reads
+the next line ahead of it, unless a yield with base x0 lies ahead in the buffered line, so an event
+reads the lines it spans and, for its entry, the line after the entry line. Entry points can be any
+word, so a 16-instruction event spans 4.75 lines on average (its 16 words start at any of the 4
+positions of a line: 16/4 + 3/4). Three lanes at 16/17 then use 3 x 16/17 x 4.75/16 = 0.84 of the
+cache's cycles before fills, and four lanes 1.12, which one read per cycle cannot serve. ``LANES``
+is therefore at most 3 unless fetch is widened.
 
 Clocks, resets and modes
 ------------------------

@@ -46,6 +46,13 @@ mutant on (first two attempts of the first round).
      - 24 caught by a new check in ``throughput``: every work event of a thread run back to back on
        lane 1 beside a loop of jumps on lane 0 must take 17 cycles (240 of 240 on the RTL, 235 of
        240 with the mutant)
+   * - 6
+     - 90e8416 with the bench of the testbench debts record, where that check asks for 16/17 on
+       average
+     - 0, 99 as in round 3
+     - 24 passes the average (4085 cycles for 240 events, 0.940024 per cycle) and is caught by a
+       new check in ``throughput``: no fill of a line past a yield (2 such fills with the mutant,
+       lines 0x360 and 0x36A, none on the RTL)
 
 The round 4 run passed: ``PASS mutants 4 of 4 items passed, 246 s``, with bench_ipc 1.8824,
 bench_lanes 2 and bench_head_to_issue 5.
@@ -53,6 +60,10 @@ bench_lanes 2 and bench_head_to_issue 5.
 The round 5 run passed: ``PASS mutants 4 of 4 items passed, 325 s``, with 29 of 30 mutants caught
 over all modules and 19 of 20 in control logic. The bench run beside it gave ``PASS bench 16 of
 16 items passed`` with the same three figures.
+
+The round 6 run (``signoff run signoff/evt_tile.toml --only mutants -j 3``) passed: ``PASS
+mutants 4 of 4 items passed, 523 s``, with 29 of 30 caught over all modules and 19 of 20 in
+control logic.
 
 Survivors argued equivalent:
 
@@ -85,3 +96,11 @@ Survivor answered in round 5:
 Weakness of the round 5 check: the specification derives 16 of 17 cycles per 16-instruction event
 from average fetch bandwidth, and the check asks for exactly 17 cycles on every event under
 contention. A later change to the fetch arbitration that keeps the average could fail it.
+
+Survivor answered in round 6:
+
+- The check beside the jump loop now asks for 16/17 instructions per cycle on average, with 1%
+  allowed, which the mutant meets. The mutant also clears the flag of a real yield in word 2, and
+  lane 1 then reads the line after the yield. The new check runs programs that yield in word 0 to
+  3 of their third line, with every line after a yield pushed out of the cache, and fails any fill
+  of such a line. The testbench debts record gives the runs and the bad inputs of both checks.

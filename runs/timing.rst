@@ -73,6 +73,7 @@ Not checked:
   before, which gives 5 cycles from head to issue instead of 4 in that case. No testbench run
   measures that case, and the latency run's figure (5) is for an idle thread.
 - Three one-line faults planted in the new head-state logic (the push-time owner correction,
-  ``push_live``, and ``push_fresh`` forced to 0) were not caught by the testbench. They are argued
-  to be equivalent to the earlier table lookup, which was not checked in simulation.
+  ``push_live``, and ``push_fresh`` forced to 0) were not caught by the testbench. Planted again
+  later, the ``push_live`` fault fails ``hazards``. The other two still pass every run and are
+  argued equivalent without a proof (Testbench debts, Head-state faults).
 - Shift and BIST modes are not timed by the flow. No clock tree or routing yet.

@@ -156,6 +156,23 @@ interface evt_bench_if;
     return value;
   endfunction
 
+  // ORDER OF DELIVERY TO THE MODEL
+  // Ingress queues a read response ahead of a message that completes in the same cycle. The two
+  // port blocks below run in an order of the simulator's choosing, so a message body is held here
+  // and given to the model after any response whose body moves on the same edge.
+  bit           msg_held;
+  bit           msg_held_class;
+  logic [127:0] msg_held_head;
+  logic [127:0] msg_held_body;
+  longint       msg_held_cycle;
+
+  function automatic void deliver_held(bit all);
+    if (msg_held && (all || msg_held_cycle < cycle)) begin
+      msg_held = 1'b0;
+      model.deliver_message(msg_held_class, msg_held_head, msg_held_body);
+    end
+  endfunction
+
   // ROUTER: MSG_IN SENDER
   tx_packet_t   tx_queue[2][$];
   tx_packet_t   tx_current[2];
@@ -192,6 +209,7 @@ interface evt_bench_if;
       tx_first_move = -1;
     end
     else begin
+      deliver_held(1'b0);
       for (int c = 0; c < 2; c++) begin
         if (msg_in_credit[c]) begin
           tx_credit[c]++;
@@ -216,8 +234,16 @@ interface evt_bench_if;
           if (!tx_current[c].with_body) tx_busy[c] = 1'b0;
         end
         else begin
-          if (tx_head_open[c]) model.deliver_message(c[0], tx_last_head[c], tx_current[c].body);
-          else model.frame_error();
+          if (tx_head_open[c]) begin
+            msg_held = 1'b1;
+            msg_held_class = c[0];
+            msg_held_head = tx_last_head[c];
+            msg_held_body = tx_current[c].body;
+            msg_held_cycle = cycle;
+          end
+          else begin
+            model.frame_error();
+          end
           tx_head_open[c] = 1'b0;
           tx_busy[c] = 1'b0;
           tx_bodies++;
@@ -354,6 +380,7 @@ interface evt_bench_if;
   int unsigned  fills_seen;
   int unsigned  reads_seen;
   int unsigned  writes_seen;
+  bit           fill_guard[int];              // code lines that no fill may ask for
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -429,6 +456,8 @@ interface evt_bench_if;
         if (address[31:16] != code_base_now && !(code_base_moving && address[31:16] == code_base_old))
           bench_fail($sformatf("fill address 0x%08h is outside the code window at 0x%04h0000", address, code_base_now));
         if (head[127:64] != '0 || body != '0) bench_fail("fill request carries data");
+        if (fill_guard.exists(int'(address[15:4])))
+          bench_fail($sformatf("fill of code line 0x%03h, which lies past a yield and is no entry line", address[15:4]));
         for (int k = 0; k < 4; k++) response.body[32*k +: 32] = model.code[{address[15:4], 2'(k)}];
         rsp_queue.push_back(response);
       end
@@ -477,6 +506,7 @@ interface evt_bench_if;
       rsp_first_move = -1;
     end
     else begin
+      deliver_held(1'b0);
       if (mem_rsp_credit) begin
         rsp_credit++;
         if (rsp_credit > CREDITS) begin
@@ -501,6 +531,7 @@ interface evt_bench_if;
         end
         else begin
           model.deliver_response(rsp_current.head, rsp_current.body, rsp_current.epoch);
+          deliver_held(1'b1);
           if (rsp_current.thread >= 0 && rsp_current.thread < 128) response_cycle[rsp_current.thread] = cycle;
           rsp_busy = 1'b0;
         end
@@ -1101,6 +1132,7 @@ class evt_bench;
     bus.rst_n = 1'b0;
     bus.tx_queue[0].delete();
     bus.tx_queue[1].delete();
+    bus.deliver_held(1'b1);
     model.reset(quiescent);
     note_reset_generation();
     bus.hold_armed = 1'b0;
@@ -1250,6 +1282,7 @@ class evt_bench;
   endtask
 
   task finish_run();
+    bus.deliver_held(1'b1);
     if (model.outstanding() != 0 || model.unbound.size() != 0) begin
       bench_fail($sformatf("end of run: %0d expected outputs and %0d allocations never seen", model.outstanding(), model.unbound.size()));
       model.report_open(8);
@@ -2470,7 +2503,43 @@ class evt_bench;
     wait_quiet("allocations");
     start_traffic(tids, 24);
     wait_quiet("traffic after resets");
+    check_same_thread_order(tids[0]);
     check_counters("end of reset_core");
+  endtask
+
+  // A message event for a thread (E_ECHO adds a0 to s0) and the response to the thread's read
+  // (E_CONT sends s0) complete from three cycles apart to the same cycle. The event that
+  // completes first runs first, and a response runs ahead of a message that completes with it.
+  task check_same_thread_order(int tid);
+    longint message_edge;
+    longint response_edge;
+    int seen[int];
+    string distances;
+
+    for (int offset = -3; offset <= 3; offset++) begin
+      bus.rsp_hold_reads = 1'b1;
+      send_event(tid, E_READ, 0, DATA_BASE + 32'h1000 + 32'h40 * (offset + 3), DATA_BASE + 32'hF000 + 4 * (offset + 3), offset);
+      while (bus.rsp_queue.size() == 0) @(posedge bus.clk);
+      wait_cycles(20);
+      if (offset <= 0) begin
+        send_event(tid, E_ECHO, 32'h0100 + offset + 3, lo_word(REPLY_ENTRY), 0, offset);
+        wait_cycles(-offset);
+        bus.rsp_hold_reads = 1'b0;
+      end
+      else begin
+        bus.rsp_hold_reads = 1'b0;
+        wait_cycles(offset);
+        send_event(tid, E_ECHO, 32'h0100 + offset + 3, lo_word(REPLY_ENTRY), 0, offset);
+      end
+      wait_quiet("same-thread order");
+      message_edge = bus.tx_last_body_edge;
+      response_edge = bus.response_cycle[tid] + 1;
+      seen[int'(response_edge - message_edge)] = 1;
+      distances = {distances, $sformatf(" %0d", response_edge - message_edge)};
+    end
+    $display("reset_core: response body after the message body of one thread by%s edges", distances);
+    check(seen.exists(-1) && seen.exists(0) && seen.exists(1),
+          "same-thread order: the message and response bodies never moved on the same edge and one edge apart");
   endtask
 
   // TEST: RESET_TAP
@@ -3034,17 +3103,21 @@ class evt_bench;
     put(rv_sw(ZERO, ZERO, win(OFF_YIELD)));
   endtask
 
-  // R1 per event: lane 1 runs sixteen work events of one thread back to back while lane 0 runs the
-  // jump loop. Each work event reads five lines, so the lanes ask for 1/2 + 5/17 = 0.79 lines per
-  // cycle, less than three lanes of 16-instruction events would, and every work event must still
-  // take exactly 17 cycles. The start of the work events moves over sixteen cycles of the loop.
+  // R1 under fetch contention: lane 1 runs sixteen work events of one thread back to back while
+  // lane 0 runs the jump loop. Each work event reads five lines, so the lanes ask for 1/2 + 5/17 =
+  // 0.79 lines per cycle, less than the 0.84 of three lanes of 16-instruction events, and lane 1
+  // must still reach 16/17 instructions per cycle on average. The check allows 1% below that, as
+  // for the same-thread pairs. The start of the work events moves over sixteen cycles of the loop.
   task check_work_beside_hops();
     int hop_tid;
     int work_tid;
     int base;
     int timed;
-    int slow;
+    int off_count;
+    longint first;
     longint last;
+    longint span;
+    real rate;
 
     hop_tid = 0;
     work_tid = 1;
@@ -3053,7 +3126,8 @@ class evt_bench;
     wait_quiet("jump loop warm-up");
 
     timed = 0;
-    slow = 0;
+    off_count = 0;
+    span = 0;
     for (int shift = 0; shift < 16; shift++) begin
       base = bus.msg_log.size();
       send_event(hop_tid, E_HOPS, 12, 0, 0, lo_word(REPLY_ENTRY, 8'hB8));
@@ -3063,6 +3137,7 @@ class evt_bench;
       wait_quiet("work beside the jump loop");
 
       // time the work events, which must all end before the loop does
+      first = -1;
       last = -1;
       for (int i = base; i < bus.msg_log.size(); i++) begin
         if (bus.msg_log[i].head[31:24] == 8'hB8) begin
@@ -3071,19 +3146,88 @@ class evt_bench;
         else if (bus.msg_log[i].head[31:24] == 8'hC1) begin
           if (last >= 0) begin
             timed++;
-            if (bus.msg_log[i].head_edge - last != 17) begin
-              slow++;
-              $display("throughput: shift %0d, work event %0d on lane 1 took %0d cycles beside the jump loop",
-                       shift, i - base, bus.msg_log[i].head_edge - last);
-            end
+            if (bus.msg_log[i].head_edge - last != 17) off_count++;
+          end
+          else begin
+            first = bus.msg_log[i].head_edge;
           end
           last = bus.msg_log[i].head_edge;
         end
       end
+      span += last - first;
     end
-    $display("throughput: %0d of %0d work events on lane 1 took 17 cycles beside the jump loop on lane 0", timed - slow, timed);
-    check(timed == 16 * 15 && slow == 0,
-          $sformatf("R1: %0d of %0d work events on lane 1 took other than 17 cycles beside a jump loop on lane 0", slow, timed));
+    rate = 16.0 * timed / real'(span);
+    $display("throughput: %0d work events on lane 1 beside the jump loop in %0d cycles, %f instructions per cycle, %0d events other than 17 cycles",
+             timed, span, rate, off_count);
+    check(timed == 16 * 15 && rate >= 0.99 * 16.0 / 17.0,
+          $sformatf("R1: %0d work events on lane 1 beside a jump loop on lane 0 ran at %f instructions per cycle, 16/17 allowed",
+                    timed, rate));
+  endtask
+
+  // Program p enters at word p % 4 of line A and yields at word p / 4 of line A + 2. Line A + 3
+  // is never run, and the evict program on the cache index of A + 3 pushes it out of the cache.
+  localparam int E_STOP = 'hCC0;
+  localparam int STOP_PROGRAMS = 16;
+  localparam int STOP_PITCH = 20;             // five lines
+  localparam int STOP_EVICT = 'h400;          // words to a line on the same cache index
+
+  function int stop_entry(int p);
+    return E_STOP + STOP_PITCH * p + p % 4;
+  endfunction
+
+  function int stop_guard(int p);
+    return (E_STOP + STOP_PITCH * p + 12) / 4;
+  endfunction
+
+  task place_stop();
+    int yield_word;
+    for (int p = 0; p < STOP_PROGRAMS; p++) begin
+      yield_word = E_STOP + STOP_PITCH * p + 8 + p / 4;
+      org(stop_entry(p));
+      while (here() < yield_word - 2) put(rv_addi(S0, S0, p + 1));
+      put(rv_sw(A3, ZERO, win(OFF_SEND_LO)));
+      put(rv_sw(S0, ZERO, win(OFF_SEND_HI)));
+      put(rv_sw(ZERO, ZERO, win(OFF_YIELD)));
+      while (here() < 4 * stop_guard(p)) put(rv_addi(S1, S1, 1));
+      org(4 * stop_guard(p) + STOP_EVICT);
+      put(rv_sw(ZERO, ZERO, win(OFF_YIELD)));
+    end
+  endtask
+
+  // With the yield line in a line buffer, fetch must not read the line after it. One lane runs
+  // the two-line span loop from its own buffers, which reads no lines, while the yield programs
+  // run on the other, and the lanes swap from pass to pass. The orders and start offsets vary the
+  // line buffer that takes each yield line.
+  task stop_pass(int pass, int order);
+    int loop_lane;
+    int stop_tid;
+    loop_lane = pass % 2;
+    stop_tid = 3;
+
+    // a parked event holds lane 0 while the loop is granted
+    if (loop_lane == 1) send_event(4, E_PARK, 0, 0, 0, 0);
+    send_event(2, E_SPAN, 120, 0, 0, lo_word(REPLY_ENTRY, 8'hB9));
+    wait_cycles(pass % 5);
+    for (int e = 0; e < STOP_PROGRAMS; e++)
+      send_event(stop_tid, stop_entry((order * e + pass) % STOP_PROGRAMS), e, 0, 0, lo_word(REPLY_ENTRY, 8'hC2));
+    wait_quiet("yield programs");
+  endtask
+
+  task check_fetch_stops_at_yield();
+    int fills_before;
+    place_fetch_programs();
+    place_stop();
+
+    // warm the cache, then push the line after every yield out of it
+    stop_pass(0, 1);
+    for (int p = 0; p < STOP_PROGRAMS; p++) send_event(5, 4 * stop_guard(p) + STOP_EVICT, 0, 0, 0, 0);
+    wait_quiet("evict lines");
+
+    for (int p = 0; p < STOP_PROGRAMS; p++) bus.fill_guard[stop_guard(p)] = 1'b1;
+    fills_before = bus.fills_seen;
+    for (int pass = 0; pass < 12; pass++) stop_pass(pass, pass < 4 ? 1 : pass < 8 ? 5 : 7);
+    bus.fill_guard.delete();
+    $display("throughput: %0d fills while the yield programs ran on a warm cache", bus.fills_seen - fills_before);
   endtask
 
   // Keeps the router fed with work events while fewer than work_backlog are unfinished, so that
@@ -3188,6 +3332,7 @@ class evt_bench;
           $sformatf("R1: same-thread pairs run at %f instructions per cycle and lane, the mix allows 16/17", ipc_pairs / LANES));
     stop_work("pairs drain");
     check_work_beside_hops();
+    check_fetch_stops_at_yield();
 
     // back-to-back stores to one scratchpad bank from every lane
     for (int round = 0; round < 20; round++) begin

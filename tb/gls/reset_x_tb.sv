@@ -35,14 +35,20 @@ module reset_x_tb;
                                "axi_bvalid", "axi_bresp", "axi_arready", "axi_rvalid", "axi_rresp"};
   string qualified_name[QUALIFIED] = '{"msg_out_head", "msg_out_class", "mem_req_head"};
 
+  // No packet is offered to the tile and none leaves it, so these valids read 0 in every sample.
+  wire [1:0] idle_valid_bits = {msg_out_valid, mem_req_valid};
+  string idle_valid_name[2] = '{"msg_out_valid", "mem_req_valid"};
+
   // SAMPLING
   bit     sampling;
   int     samples;
   int     bad_samples[PLAIN];
   real    first_bad[PLAIN];
   int     idle_unknown[QUALIFIED];
+  int     valid_high[2];
   int     tdo_unknown;
   int     failures;
+  bit     tap_shifting;                       // the TAP is in Shift-DR
 
   always @(negedge clk) begin
     if (sampling) begin
@@ -63,9 +69,49 @@ module reset_x_tb;
           idle_unknown[i]++;
         end
       end
-      if (trst_n && tdo !== 1'b0 && tdo !== 1'b1) tdo_unknown++;
+      for (int i = 0; i < 2; i++) begin
+        if (idle_valid_bits[1 - i] !== 1'b0) valid_high[i]++;
+      end
+      if (trst_n && !tap_shifting && tdo !== 1'b0 && tdo !== 1'b1) tdo_unknown++;
     end
   end
+
+  // TAP READ
+  // tdo counts at the rising tck edges in Shift-DR, where a chip's TAP chain takes it. IDCODE is
+  // selected in Test-Logic-Reset, so the read needs no instruction.
+  localparam logic [31:0] IDCODE = 32'h1E7E_0001;
+
+  logic [31:0] tap_value;
+  int          tdo_bad;
+  bit          tap_done;
+
+  task tap_step(bit tms_value, output logic tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task tap_read_idcode();
+    logic out;
+    tap_step(1'b0, out);
+    tap_step(1'b1, out);
+    tap_step(1'b0, out);
+    tap_step(1'b0, out);
+    tap_shifting = 1'b1;
+    for (int i = 0; i < 32; i++) begin
+      tap_step(i == 31, out);
+      tap_value[i] = out;
+      if (out !== IDCODE[i]) begin
+        if (tdo_bad < 10) $display("FAIL reset_x: tdo is %b in Shift-DR for IDCODE bit %0d, expected %b", out, i, IDCODE[i]);
+        tdo_bad++;
+      end
+    end
+    tap_shifting = 1'b0;
+    tap_step(1'b1, out);
+    tap_step(1'b0, out);
+    tap_done = 1'b1;
+  endtask
 
   // RUN
   int low_cycles;
@@ -115,7 +161,11 @@ module reset_x_tb;
     #0.5555;
     rst_n = 1'b1;
     trst_n = 1'b1;
+    fork
+      tap_read_idcode();
+    join_none
     repeat (run_cycles) @(posedge clk);
+    wait (tap_done);
     @(negedge clk);
     sampling = 1'b0;
 
@@ -126,15 +176,22 @@ module reset_x_tb;
         $display("FAIL reset_x: %s unknown in %0d of %0d samples, first at %0.3f ns", plain_name[i], bad_samples[i], samples, first_bad[i]);
       end
     end
+    for (int i = 0; i < 2; i++) begin
+      if (valid_high[i] > 0) begin
+        failures++;
+        $display("FAIL reset_x: %s not 0 in %0d of %0d samples with no packet offered", idle_valid_name[i], valid_high[i], samples);
+      end
+    end
+    failures += tdo_bad;
     for (int i = 0; i < QUALIFIED; i++) begin
       if (idle_unknown[i] > 0)
         $display("NOTE reset_x: %s unknown in %0d samples while its valid is low", qualified_name[i], idle_unknown[i]);
     end
     if (tdo_unknown > 0)
-      $display("NOTE reset_x: tdo unknown in %0d samples after trst_n, in Test-Logic-Reset", tdo_unknown);
+      $display("NOTE reset_x: tdo unknown in %0d samples after trst_n, outside Shift-DR", tdo_unknown);
     if (failures == 0)
-      $display("PASS reset_x: %0d control outputs (%0d bits) known in all %0d samples, %0d cycles in reset and %0d after, and %0d head and class outputs known while their valid is high",
-               PLAIN, PLAIN_BITS, samples, low_cycles, run_cycles, QUALIFIED);
+      $display("PASS reset_x: %0d control outputs (%0d bits) known in all %0d samples, %0d cycles in reset and %0d after, msg_out_valid and mem_req_valid 0 throughout, %0d head and class outputs known while their valid is high, and tdo gave IDCODE 0x%08h in Shift-DR",
+               PLAIN, PLAIN_BITS, samples, low_cycles, run_cycles, QUALIFIED, tap_value);
     else
       $display("FAIL reset_x: %0d failures in %0d samples", failures, samples);
     $finish;

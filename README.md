@@ -102,24 +102,28 @@ Open (signoff/pending lists each):
 
 Known weaknesses:
 
-- The throughput check that catches the fetch yield flag mutant asks for exactly 17 cycles per
-  16-instruction event under cache contention, where the specification derives that rate from
-  average bandwidth (runs/mutants.rst). A later fetch arbitration that keeps the average could
-  fail it.
+- The fetch yield flag mutant is caught by a fill of a line past a yield, a check that holds only
+  with the yield line already buffered, so it runs on a warm cache beside a loop that reads no
+  lines. Under cache contention the throughput check now asks for 16/17 on average
+  (runs/test_debts.rst).
 - An intermittent `reset_core` failure (a read response's activation ran ahead of an earlier
-  event of the same thread) was seen once with an intermediate fetch design and was not seen again
-  on the final RTL over 300 seeds. Its cause was not found.
+  event of the same thread) was seen once with an intermediate fetch design. It was not seen again
+  on the final RTL over 3,000 seeds. The bench's order for a message and a response of one thread
+  on the same edge was left to the simulator and now follows ingress, which gives that symptom in
+  a directed case, but `reset_core` has no traffic that it could fail. The cause is not found.
 - The virus run issues 0.958 instructions per cycle and lane, but the macros and the ports fall
   short of "every cycle" for architectural reasons (doc/power.rst, Virus workload), so power and
   IR drop are signed at that load. Its stores to row 0 of the scratchpad are not checked, since
   the lanes race on that row.
 - The M8 and M9 straps rely on reading the kit's M8 and M9 spacing rules as width-based
   (doc/power.rst).
-- Three faults planted in the head-state logic were not caught by the testbench
-  (runs/timing.rst).
+- Two faults planted in the head-state logic (no grant correction of `push_fresh`, and
+  `push_fresh` low for class 0) are not caught by the testbench and are argued equivalent, not
+  proved. The third, in `push_live`, fails `hazards` (runs/test_debts.rst).
 - `msg_out_head`, `msg_out_class`, `mem_req_head` and `tdo` have no reset and read X until their
-  first use in a four-state simulation. The specification allows it, and the reset check only
-  notes it.
+  first use in a four-state simulation. The interface specification lets a receiver rely on valid
+  (on the shift states for `tdo`), and the reset check requires both valids at 0 and reads IDCODE
+  on `tdo`, so far on the RTL only.
 - The scan chains mix clock domains and gated branches without lockup latches. Their hold is
   judged by timing, and the flush simulation checks only connection, order and inversion.
 - Verilator 5.046 kept one NAND of the reset synchronizer at its time-0 value in netlist
