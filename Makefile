@@ -148,12 +148,13 @@ $(OUT)/6_final.gds: $(OUT)/6_gds.inputs $(OUT)/6_final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(OUT)/logs/6_gds.log 2>&1 || { tail -20 $(OUT)/logs/6_gds.log; exit 1; }
 
 # HAND-OFF VIEWS
-# Each view is written in a session of its own, the timing models one corner a session.
+# Each view is written in a session of its own, the SDC one mode a session and the timing models one corner a session.
 ODB ?= $(OUT)/6_final.odb
 VIEWS := $(OUT)/views
+MODES := func shift bist
 
 .PHONY: views
-views: $(addprefix $(VIEWS)/evt_tile,.lef .pins.txt .spef .v .sdc _ss.lib _ff.lib .gds)
+views: $(addprefix $(VIEWS)/evt_tile,.lef .pins.txt .spef .v $(MODES:%=.%.sdc) _ss.lib _ff.lib .gds)
 
 # The abstract leaves the reserved M7 tracks open to the chip, so it is written only once no wire of the tile lies on one.
 $(VIEWS)/evt_tile.lef $(VIEWS)/evt_tile.pins.txt &: $(ODB) flow/views_lef.tcl scripts/check_m7_reservation.tcl
@@ -161,13 +162,18 @@ $(VIEWS)/evt_tile.lef $(VIEWS)/evt_tile.pins.txt &: $(ODB) flow/views_lef.tcl sc
 	ODB=$(ODB) $(OPENROAD) scripts/check_m7_reservation.tcl 2>&1 | tee $(OUT)/logs/views_m7.log
 	ODB=$(ODB) $(OPENROAD) flow/views_lef.tcl 2>&1 | tee $(OUT)/logs/views_lef.log
 
-$(VIEWS)/evt_tile.spef $(VIEWS)/evt_tile.v $(VIEWS)/evt_tile.sdc &: $(ODB) flow/common.tcl flow/views_spef.tcl \
-    $(wildcard constraints/*.sdc)
+$(VIEWS)/evt_tile.spef $(VIEWS)/evt_tile.v &: $(ODB) flow/common.tcl flow/views_spef.tcl
 	@mkdir -p $(VIEWS) $(OUT)/logs
 	ODB=$(ODB) $(OPENROAD) flow/views_spef.tcl 2>&1 | tee $(OUT)/logs/views_spef.log
 
-$(VIEWS)/evt_tile_ss.lib $(VIEWS)/evt_tile_ff.lib: $(VIEWS)/evt_tile_%.lib: $(ODB) $(VIEWS)/evt_tile.spef flow/common.tcl \
-    flow/views_lib.tcl $(wildcard constraints/*.sdc)
+$(MODES:%=$(VIEWS)/evt_tile.%.sdc): $(VIEWS)/evt_tile.%.sdc: $(ODB) $(VIEWS)/evt_tile.spef flow/common.tcl \
+    flow/views_sdc.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(OUT)/logs
+	MODE=$* ODB=$(ODB) $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(OUT)/logs/views_sdc_$*.log
+
+# The models are written from the func integration SDC.
+$(VIEWS)/evt_tile_ss.lib $(VIEWS)/evt_tile_ff.lib: $(VIEWS)/evt_tile_%.lib: $(ODB) $(VIEWS)/evt_tile.spef \
+    $(VIEWS)/evt_tile.func.sdc flow/common.tcl flow/views_lib.tcl
 	@mkdir -p $(OUT)/logs
 	CORNER=$* ODB=$(ODB) $(OPENROAD) flow/views_lib.tcl 2>&1 | tee $(OUT)/logs/views_lib_$*.log
 
@@ -190,6 +196,67 @@ check-floorplan-fails: $(OUT)/4_scan.odb
 	@if ODB=$(OUT)/cases/scan_fork.odb $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/cases/scan_fork.log 2>&1; then \
 	  echo "check_floorplan passed a forked scan chain"; exit 1; fi
 	@grep "chain forks after" $(OUT)/cases/scan_fork.log
+
+# ABSTRACT
+# The abstract and its pin table against the database they were written from: pins, the reserved M7 tracks, and
+# every wire and strap under an obstruction or a pin of its own net.
+.PHONY: check-abstract check-abstract-fails check-boundary check-boundary-fails
+
+check-abstract: $(VIEWS)/evt_tile.lef $(VIEWS)/evt_tile.pins.txt
+	ODB=$(ODB) LEF=$(VIEWS)/evt_tile.lef PINS=$(VIEWS)/evt_tile.pins.txt $(OPENROAD) scripts/check_abstract.tcl
+
+# Copies of the abstract with an obstruction across a reserved M7 track, with one pin moved along its edge, without
+# the M8 obstruction and with a statement that the check does not read must each fail on that fault, and so must a
+# missing pin table.
+ABSTRACT_CASES := m7_track pin_moved m8_open unparsed
+
+check-abstract-fails: $(VIEWS)/evt_tile.lef $(VIEWS)/evt_tile.pins.txt
+	@mkdir -p $(OUT)/cases
+	@for case in $(ABSTRACT_CASES); do \
+	  python3 -B tests/cases/abstract_edit.py $$case $(VIEWS)/evt_tile.lef $(OUT)/cases/abstract_$$case.lef \
+	    'msg_in_data[64]' || exit 1; \
+	  if ODB=$(ODB) LEF=$(OUT)/cases/abstract_$$case.lef PINS=$(VIEWS)/evt_tile.pins.txt $(OPENROAD) \
+	      scripts/check_abstract.tcl > $(OUT)/cases/abstract_$$case.log 2>&1; then \
+	    echo "FAIL check-abstract-fails: check_abstract passed the $$case case"; exit 1; fi; \
+	done
+	@if ODB=$(ODB) LEF=$(VIEWS)/evt_tile.lef PINS=$(OUT)/cases/no_such.pins.txt $(OPENROAD) scripts/check_abstract.tcl \
+	    > $(OUT)/cases/abstract_no_pins.log 2>&1; then \
+	  echo "FAIL check-abstract-fails: check_abstract passed without a pin table"; exit 1; fi
+	@grep -q "^violation: reserved M7 track at x .* is blocked in the abstract" $(OUT)/cases/abstract_m7_track.log
+	@grep -q "^violation: pin msg_in_data\[64\] differs" $(OUT)/cases/abstract_pin_moved.log
+	@grep -q "^violation: net V[DS][DS] has M8 metal" $(OUT)/cases/abstract_m8_open.log
+	@grep -q "^check_abstract: FAIL, .* is not read by this check: SYMMETRY" $(OUT)/cases/abstract_unparsed.log
+	@grep -q "^check_abstract: FAIL, PINS names no file" $(OUT)/cases/abstract_no_pins.log
+	@test "$$(grep -c '^violation:' $(OUT)/cases/abstract_m7_track.log)" -eq 1 || \
+	  { echo "FAIL check-abstract-fails: the m7_track case failed on more than the blocked track"; exit 1; }
+	@test "$$(grep -c '^violation:' $(OUT)/cases/abstract_pin_moved.log)" -eq 1 || \
+	  { echo "FAIL check-abstract-fails: the pin_moved case failed on more than the moved pin"; exit 1; }
+	@if grep "^violation:" $(OUT)/cases/abstract_m8_open.log | grep -qv "M8 metal\|by layer: M8 [0-9]*$$"; then \
+	  echo "FAIL check-abstract-fails: the m8_open case failed on more than M8"; exit 1; fi
+	@echo "PASS check-abstract-fails: $(ABSTRACT_CASES) and a missing pin table each failed on its own fault"
+
+# BOUNDARY TIMING
+# The SS and FF models against flat timing of the same database and SPEF, each corner in a session of its own. The
+# table goes to $(VIEWS)/boundary_timing.rst.
+$(VIEWS)/boundary_ss.tsv $(VIEWS)/boundary_ff.tsv: $(VIEWS)/boundary_%.tsv: $(ODB) $(VIEWS)/evt_tile.spef \
+    $(VIEWS)/evt_tile.func.sdc flow/common.tcl scripts/boundary_timing.tcl
+	@mkdir -p $(OUT)/logs
+	CORNER=$* ODB=$(ODB) TABLE=$@ $(OPENROAD) scripts/boundary_timing.tcl 2>&1 | tee $(OUT)/logs/boundary_$*.log
+
+check-boundary: $(VIEWS)/evt_tile_ss.lib $(VIEWS)/evt_tile_ff.lib $(VIEWS)/boundary_ss.tsv $(VIEWS)/boundary_ff.tsv
+	python3 -B scripts/boundary_table.py --sdc $(VIEWS)/evt_tile.func.sdc --out $(VIEWS)/boundary_timing.rst \
+	  --corner ss $(VIEWS)/evt_tile_ss.lib $(VIEWS)/boundary_ss.tsv --corner ff $(VIEWS)/evt_tile_ff.lib $(VIEWS)/boundary_ff.tsv
+
+# A FF model written with both corners loaded must fail against flat FF timing.
+check-boundary-fails: $(VIEWS)/evt_tile_ff.lib $(VIEWS)/boundary_ff.tsv
+	@mkdir -p $(OUT)/cases
+	ODB=$(ODB) BAD=$(OUT)/cases/evt_tile_ff_two_corners.lib $(OPENROAD) tests/cases/lib_two_corners.tcl
+	@if python3 -B scripts/boundary_table.py --sdc $(VIEWS)/evt_tile.func.sdc --out $(OUT)/cases/boundary_two_corners.rst \
+	    --corner ff $(OUT)/cases/evt_tile_ff_two_corners.lib $(VIEWS)/boundary_ff.tsv > $(OUT)/cases/boundary_two_corners.log; then \
+	  echo "FAIL check-boundary-fails: a FF model written with both corners loaded passed"; exit 1; fi
+	@grep -q "^miss: ff: clock_to_output_max of " $(OUT)/cases/boundary_two_corners.log || \
+	  { echo "FAIL check-boundary-fails: the two-corner model failed, but not on a clock to output figure"; exit 1; }
+	@echo "PASS check-boundary-fails: the two-corner FF model failed, $$(tail -1 $(OUT)/cases/boundary_two_corners.log | sed 's/^boundary_table: FAIL, //')"
 
 # OWN PHYSICAL CHECKS
 # Each check reads ODB and ends on one PASS or FAIL line. The clock tree check estimates parasitics from placement
@@ -288,7 +355,8 @@ check-reset-x: $(GLS_CELLS) $(GLS)/rtl.v
 	$(GLS_SIM) reset_x_rtl reset_x_tb 300 $(GLS)/rtl.v
 	$(GLS_SIM) reset_x reset_x_tb 600 $(NETLIST)
 
-# The RTL without the reset of axi_bvalid's flop, and a netlist whose mem_req_valid flop has no reset, must both fail.
+# The RTL without the reset of axi_bvalid's flop, a netlist whose mem_req_valid flop has no reset, an RTL whose msg_out
+# offers a flit from reset and one whose TAP does not capture IDCODE must each fail.
 check-reset-x-fails: $(GLS_CELLS)
 	@mkdir -p $(GLS)/cases
 	python3 -B tests/cases/cfg_bvalid_noreset.py rtl/evt_cfg.sv $(GLS)/cases/evt_cfg.sv
@@ -302,7 +370,19 @@ check-reset-x-fails: $(GLS_CELLS)
 	  echo "FAIL check-reset-x-fails: the check passed a netlist whose mem_req_valid flop has no reset"; exit 1; fi
 	@grep -q "^FAIL reset_x: mem_req_valid unknown" $(GLS)/reset_x_noreset.log || \
 	  { echo "FAIL check-reset-x-fails: the netlist case failed, but not on mem_req_valid"; exit 1; }
-	@echo "PASS check-reset-x-fails: axi_bvalid X in the RTL case, mem_req_valid X in the netlist case"
+	python3 -B tests/cases/egress_offer_at_reset.py rtl/evt_egress.sv $(GLS)/cases/evt_egress.sv
+	scripts/gls_elaborate.sh $(GLS)/cases/rtl_egress_offer.v $(subst rtl/evt_egress.sv,$(GLS)/cases/evt_egress.sv,$(RTL_FILES))
+	@if $(GLS_SIM) reset_x_egress_offer reset_x_tb 300 $(GLS)/cases/rtl_egress_offer.v; then \
+	  echo "FAIL check-reset-x-fails: the check passed the RTL whose msg_out offers a flit from reset"; exit 1; fi
+	@grep -q "^FAIL reset_x: msg_out_valid not 0" $(GLS)/reset_x_egress_offer.log || \
+	  { echo "FAIL check-reset-x-fails: the egress case failed, but not on msg_out_valid"; exit 1; }
+	python3 -B tests/cases/tap_idcode_uncaptured.py rtl/evt_tap.sv $(GLS)/cases/evt_tap.sv
+	scripts/gls_elaborate.sh $(GLS)/cases/rtl_idcode_uncaptured.v $(subst rtl/evt_tap.sv,$(GLS)/cases/evt_tap.sv,$(RTL_FILES))
+	@if $(GLS_SIM) reset_x_idcode reset_x_tb 300 $(GLS)/cases/rtl_idcode_uncaptured.v; then \
+	  echo "FAIL check-reset-x-fails: the check passed the RTL whose TAP does not capture IDCODE"; exit 1; fi
+	@grep -q "^FAIL reset_x: tdo is x in Shift-DR" $(GLS)/reset_x_idcode.log || \
+	  { echo "FAIL check-reset-x-fails: the TAP case failed, but not on tdo"; exit 1; }
+	@echo "PASS check-reset-x-fails: axi_bvalid X in the RTL case, mem_req_valid X in the netlist case, msg_out_valid offered from reset, tdo X in Shift-DR"
 
 # MEMORY BIST THROUGH THE TAP
 check-bist-gls: $(GLS_CELLS)
@@ -315,6 +395,56 @@ check-bist-gls-fails: $(GLS_CELLS)
 	@grep -q "^FAIL bist_gls: 13 of 14 macros passed, .*failed macros 13$$" $(GLS)/bist_stuck.log || \
 	  { echo "FAIL check-bist-gls-fails: BIST failed, but not on scratchpad bank 1 alone"; exit 1; }
 	@echo "PASS check-bist-gls-fails: $$(grep '^FAIL bist_gls: 13 of 14' $(GLS)/bist_stuck.log | sed 's/^FAIL bist_gls: //')"
+
+# MEMORY BIST WITH BACK-ANNOTATED DELAYS
+# The same bench at one corner (CORNER = ss or ff) with the SDF of that corner, written by OpenROAD from ODB and SPEF,
+# or from placement parasitics when SPEF is empty. SDF names a ready SDF instead. NETLIST must be written from the
+# same database. The models and the SDF are remade on every run, so that no result comes from another netlist.
+CORNER ?= ss
+SPEF ?= $(VIEWS)/evt_tile.spef
+SDF ?=
+BIST_SDF_SECONDS ?= 7200
+GLS_TIMED := $(GLS)/timed
+GLS_SDF_SIM := GLS=$(GLS) scripts/gls_sdf_sim.sh
+RAW_SDF = $(or $(SDF),$(GLS_TIMED)/raw_$(CORNER).sdf)
+
+.PHONY: bist-sdf-models check-bist-sdf check-bist-sdf-fails
+
+bist-sdf-models:
+	@test "$(CORNER)" = ss -o "$(CORNER)" = ff || { echo "FAIL bist-sdf-models: CORNER must be ss or ff"; exit 1; }
+	@for file in $(NETLIST) $(if $(SDF),$(SDF),$(ODB) $(SPEF)); do \
+	  test -f $$file || { echo "FAIL bist-sdf-models: missing $$file"; exit 1; }; done
+	@mkdir -p $(GLS_TIMED)
+	$(if $(SDF),,CORNER=$(CORNER) ODB=$(ODB) SPEF=$(SPEF) SDF=$(RAW_SDF) $(OPENROAD) scripts/gls_sdf.tcl \
+	  > $(GLS_TIMED)/raw_$(CORNER).log 2>&1 || { tail -n 20 $(GLS_TIMED)/raw_$(CORNER).log; exit 1; })
+	python3 -B scripts/gls_timed_models.py --corner $(CORNER) --sdf $(RAW_SDF) --netlist $(NETLIST) \
+	  --kit-models $(FLOW_HOME)/platforms/asap7/verilog/stdcell \
+	  --macro-models tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv \
+	  --out-netlist $(GLS_TIMED)/evt_tile_$(CORNER).v --out-cells $(GLS_TIMED)/cells_$(CORNER).v \
+	  --out-macros $(GLS_TIMED)/macros_$(CORNER).v
+
+check-bist-sdf: bist-sdf-models
+	$(GLS_SDF_SIM) bist_sdf_$(CORNER) $(CORNER) $(BIST_SDF_SECONDS) $(GLS_TIMED)/evt_tile_$(CORNER).v
+
+# A stuck-at cell in scratchpad bank 1 must fail that macro alone, with delays as without. A copy of the netlist whose
+# BIST address flop asks 1.2 ns of setup on D must fail on setup violations at that flop alone.
+check-bist-sdf-fails: bist-sdf-models
+	@if $(GLS_SDF_SIM) bist_sdf_stuck_$(CORNER) $(CORNER) $(BIST_SDF_SECONDS) $(GLS_TIMED)/evt_tile_$(CORNER).v \
+	    $$(cat tests/cases/bist_stuck_bank1.args); then \
+	  echo "FAIL check-bist-sdf-fails: BIST passed at $(CORNER) with a stuck-at cell in scratchpad bank 1"; exit 1; fi
+	@grep -q "^FAIL bist_gls: 13 of 14 macros passed, .*failed macros 13$$" $(GLS)/bist_sdf_stuck_$(CORNER).log || \
+	  { echo "FAIL check-bist-sdf-fails: BIST failed at $(CORNER), but not on scratchpad bank 1 alone"; exit 1; }
+	@mkdir -p $(GLS)/cases
+	python3 -B tests/cases/sdf_setup_limit.py $(GLS_TIMED)/evt_tile_$(CORNER).v 'u_mbist/address[0]' \
+	  $(GLS)/cases/sdf_setup_limit_$(CORNER).v
+	@if $(GLS_SDF_SIM) bist_sdf_setup_$(CORNER) $(CORNER) $(BIST_SDF_SECONDS) $(GLS)/cases/sdf_setup_limit_$(CORNER).v; then \
+	  echo "FAIL check-bist-sdf-fails: BIST passed at $(CORNER) with 1.2 ns of setup asked on u_mbist/address[0]"; exit 1; fi
+	@grep -q "^NOTE timing: setup of D .*u_mbist/address\[0\]" $(GLS)/bist_sdf_setup_$(CORNER).log && \
+	  ! grep "^NOTE timing: " $(GLS)/bist_sdf_setup_$(CORNER).log | grep -qv "u_mbist/address\[0\]" || \
+	  { echo "FAIL check-bist-sdf-fails: the setup case at $(CORNER) did not fail on u_mbist/address[0] alone"; exit 1; }
+	@echo "PASS check-bist-sdf-fails: $(CORNER), $$(grep '^FAIL bist_gls: 13 of 14' $(GLS)/bist_sdf_stuck_$(CORNER).log | \
+	  sed 's/^FAIL bist_gls: //'); $$(grep '^FAIL bist_gls: .* violations' $(GLS)/bist_sdf_setup_$(CORNER).log | \
+	  sed 's/^FAIL bist_gls: //') at u_mbist/address[0]"
 
 ci:
 	scripts/ci.sh

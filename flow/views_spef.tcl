@@ -10,10 +10,3 @@ write_spef $views/evt_tile.spef
 
 # NETLIST
 write_verilog $views/evt_tile.v
-
-# CONSTRAINTS
-# The port budgets are taken from the extracted clock arrivals at SS, so the SPEF is read ahead of the SDC.
-read_spef $views/evt_tile.spef
-set ::clock_tree_built 1
-read_constraints constraints/evt_tile.func.sdc
-write_sdc -no_timestamp $views/evt_tile.sdc

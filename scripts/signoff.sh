@@ -34,8 +34,11 @@ signoff_pid=$!
 # OWN CHECKS
 # The clock tree is judged on the extracted SPEF of the hand-off views.
 for check in check-floorplan check-utilization check-vt-mix check-m7 check-clock-tree \
-             check-scan-flush check-reset-x check-bist-gls; do
+             check-scan-flush check-reset-x check-bist-gls check-abstract check-boundary; do
   step "$check" make -s "$check" NUM_THREADS="$check_threads" CHECK_SPEF=build/flow-out/views/evt_tile.spef
+done
+for corner in ss ff; do
+  step "check-bist-sdf-$corner" make -s check-bist-sdf CORNER="$corner" NUM_THREADS="$check_threads"
 done
 
 if wait "$signoff_pid"; then
