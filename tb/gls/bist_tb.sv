@@ -2,6 +2,9 @@
 
 module bist_tb;
   import evt_faults_pkg::*;
+`ifdef TIMED
+  import evt_timing_pkg::*;
+`endif
 
   `include "evt_tile_ports.svh"
 
@@ -9,14 +12,28 @@ module bist_tb;
   localparam int MACROS = 14;
 
   // CLOCKS
+`ifdef TIMED
+  // The timed run needs the period exact at 1 ps resolution: high 555 ps, low 556 ps.
+  always begin
+    #0.555 clk = 1'b1;
+    #0.556 clk = 1'b0;
+  end
+`else
   always #0.5555 clk = ~clk;
+`endif
 
   initial begin
     #3.7;
     forever #10.0 tck = ~tck;
   end
 
+`ifdef TIMED
+  // With delays the pin must change away from the capturing edge, so it moves on the falling edge,
+  // inside the input delay window of the constraints, and is seen at the same rising edge as before.
+  always @(negedge clk) cfg_phase = ~cfg_phase;
+`else
   always @(posedge clk) cfg_phase <= ~cfg_phase;
+`endif
 
   longint cycle;
 
@@ -140,6 +157,9 @@ module bist_tb;
     rst_n = 1'b1;
     trst_n = 1'b1;
     repeat (16) @(posedge clk);
+`ifdef TIMED
+    checking = 1'b1;
+`endif
 
     // IDCODE after Test-Logic-Reset
     tap_logic_reset();
@@ -185,6 +205,16 @@ module bist_tb;
           $display("FAIL bist_gls: macro %0d (%s) fail flag %b", i, macro_name(i), status[i]);
       end
     end
+
+`ifdef TIMED
+    // TIMING CHECKS
+    $display("NOTE bist_gls: %0d setup and hold violations, %0d more at synchronizer first stages",
+             violations, crossings);
+    if (violations != 0) begin
+      $display("FAIL bist_gls: %0d setup and hold violations after reset", violations);
+      problems++;
+    end
+`endif
 
     if (problems == 0 && passed == MACROS)
       $display("PASS bist_gls: %0d of %0d macros passed, BIST_STATUS 0x%05h read through the TAP, done seen %0d clk cycles after the start, IDCODE 0x%08h",
