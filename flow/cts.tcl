@@ -6,6 +6,12 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+
+# The platform's signal wire values read the tile about 300 ps too fast against the fitted global-route estimate,
+# which tracks extraction. At 2.5 times the resistance and 1.15 times the capacitance the placement estimate gives the
+# same total negative slack (runs/rc_correlation.rst, section Placement estimate), so most of the repair is done here,
+# where it is cheap, and the groute stage repairs what the global routes add.
+set_wire_rc -signal -resistance [expr {3.23151E-02 * 2.5}] -capacitance [expr {1.73323E-01 * 1.15}]
 free_scan_enable
 
 # REPAIR

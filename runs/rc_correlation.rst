@@ -517,13 +517,97 @@ We recommend ``--resistance-scale 1.6 --scaled-layers M2 M3 V1 V2 --other-scale 
 -0.531 ns and 99 violations against -20.2 ps, -0.575 ns and 124. WNS reads 58 ps short for the
 reason above. A factor of 1.65 gives -14.20 ns and 526 violations if the count matters more.
 
+Placement estimate at the tree stage
+------------------------------------
+
+The tree stage repairs on placement parasitics, with the platform's single signal wire value
+(``set_wire_rc -signal``, 32.3 ohm/um and 0.173 fF/um). On the tree-stage database of the build of
+commit a945316 that estimate read +4.0 ps of setup at SS and no violation, while the groute stage's
+fitted estimate of the same netlist on its global routes read -300.6 ps and -185.3 ns. The groute
+stage then spent 40 minutes on its first setup pass alone. ``scripts/placement_rc_calibrate.tcl``
+compares the placement estimate at several wire scales with the fitted global-route estimate on
+one database, and ``scripts/placement_rc_compare.py`` matches their endpoints (4 threads, SS
+alone, on a copy of that ``5_cts.odb``)::
+
+    CAL place_r1.0_c1.0      WNS      4.0 ps  TNS        0.0 ps  endpoints 0
+    CAL place_r1.5_c1.15     WNS    -97.8 ps  TNS   -29878.6 ps  endpoints 1406
+    CAL place_r2.0_c1.15     WNS   -156.1 ps  TNS   -90823.0 ps  endpoints 2093
+    CAL place_r2.5_c1.15     WNS   -214.9 ps  TNS  -177056.9 ps  endpoints 2541
+    CAL groute_layer_rc      WNS   -313.1 ps  TNS  -186427.9 ps  endpoints 2964
+    CAL groute_setrc         WNS   -189.6 ps  TNS   -36132.7 ps  endpoints 896
+
+On the global route's 500 worst endpoints (those that also stand among the placement estimate's
+2,000 worst; the others read better there, so the errors below are understated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimate
+     - endpoints shared
+     - mean error (ps)
+     - correlation
+   * - placement, platform value
+     - 233
+     - +203.4
+     - -0.15
+   * - placement, R x2.0, C x1.15
+     - 298
+     - +96.1
+     - 0.35
+   * - placement, R x2.5, C x1.15
+     - 302
+     - +57.1
+     - 0.38
+   * - global routes, ``setRC.tcl``
+     - 500
+     - +86.7
+     - 0.94
+
+At 2.5 times the resistance and 1.15 times the capacitance (the fitted capacitance of M3 to M7
+over the platform's), the placement estimate gives the fitted estimate's total negative slack
+within 5 %. It cannot rank the worst endpoints, since the placement's Steiner trees do not see
+the detours around the context row, so the worst paths are still left to the groute stage.
+``flow/cts.tcl`` now repairs on these values.
+
+The tree-stage repair was run again from the same ``5_tree.odb`` with them (4 threads, 45 minutes
+for setup, area 19,079 um2 against 18,907 um2) and the result judged on a fresh global route with
+the fitted values, before any repair there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree-stage repair
+     - setup SS WNS (ps)
+     - setup TNS (ns)
+     - setup endpoints
+     - hold FF WNS (ps)
+   * - platform values (the build's own ``6_groute_before_repair.txt``)
+     - -300.6
+     - -185.3
+     - 3,188
+     - -104.4
+   * - R x2.5, C x1.15 (``pin_access`` left out)
+     - -291.3
+     - -57.4
+     - 795
+     - -127.4
+
+The worst path stays, but three quarters of the failing endpoints and 69 % of the TNS are gone
+before the groute stage starts. Hold at FF reads 23 ps worse, since the tree stage's hold repair
+now sees slower wires.
+
 Not checked
 -----------
 
 - Setup at FF and hold at SS were not compared, and clock latency was not compared for the
   whole-tile candidates.
-- No groute stage has been run with ``flow/layer_rc.tcl``, so we do not know how repair responds or
-  whether the tile then routes to better extracted slack.
+- The recommended values (x1.6 on M2, M3, V1 and V2, x1.3 on M4 to M7 and V3 to V6) are not yet in
+  ``flow/layer_rc.tcl``, which still holds x1.8 on the lower layers alone. The wire table and the
+  SPEF that ``scripts/rc_fit.py`` regenerates it from were lost with the machine of that build,
+  so the file waits for the extraction of the next routed build.
+- The groute stage has run on ``flow/layer_rc.tcl`` once (build of commit a945316), but no build
+  has yet been routed and extracted after it, so we do not know whether the tile then routes to
+  better extracted slack.
 - The scale factor was chosen on this build's endpoints alone, with no held-out build.
 - Wire delays come from the JSON path report, which rounds arrivals to four significant digits
   (1 ps above 1 ns). Arcs under 2 ps were left out of the ratios.
