@@ -2,7 +2,8 @@ Design review
 =============
 
 Each row is a fault in the plan, shown with a concrete case before design work started. R1 to R19
-come from the first review of the plan and R20 to R25 from a second one. The fixes are in the
+come from the first review of the plan and R20 to R25 from a second one. R26 to R31 were found in
+the first full build and its sign-off run. The fixes are in the
 specification (the tile interface and the plan), and the last column names the testbench run or
 layout run that shows the fault is gone.
 
@@ -184,3 +185,47 @@ layout run that shows the fault is gone.
      - A 4-bit generation. The integration notes require 16 resets to take longer than any
        response can stay outstanding.
      - ``reset_core`` (two resets with a read outstanding)
+   * - R26
+     - The ECO stage extracts the routed database and writes it afterwards. Extraction drops the
+       router's patches, so the GDS has 33,852 minimum-area and 16,568 corner-spacing markers
+       and lacks 4 M2 shapes that the router never saw as violations.
+     - serious
+     - Every database is written before any extraction, which runs in a session of its own that
+       writes only the SPEF.
+     - rerun of routing, drc and lvs on the first build's routed database (runs/signoff_run.rst):
+       drc clean, routing and lvs down to the router's own short
+   * - R27
+     - The clock tree is balanced on the tree stage's estimate and reads 37 ps of skew there, but
+       141.6 ps extracted. Gates with registers on both sides of the context row set the latest
+       leaves and 229 ps slews.
+     - serious
+     - Judge the tree on global routes, which predict extraction, and clone gates per side of
+       the row. A trial improves every figure but meets no target yet.
+     - open (runs/clock_branches.rst, runs/clock_tree_gr.rst)
+   * - R28
+     - The repair on global routes meets -104 ps on its estimate, which extraction reads as
+       -207 ps, and the tree stage reads +4 ps where global routes read -300 ps.
+     - serious
+     - Per-layer RC fitted to extraction for the global routes, and a placement estimate
+       calibrated to them for the tree stage's repair.
+     - runs/rc_correlation.rst; open until a routed build is extracted with them
+   * - R29
+     - In shift mode the reset's delay constraint meets the AXI output delay through the
+       scan-mode reset bypass and misses by 155.8 ps, a path no tester exercises.
+     - moderate
+     - The tester holds ``rst_n`` high through scan test, and the shift constraints say so by
+       case analysis.
+     - slack and crossings on the first build's routed tile with the new constraints; scan flush
+   * - R30
+     - The power virus issues 0.72 instructions per cycle and lane, so power and IR drop are
+       signed below the mission's load.
+     - serious
+     - Events of 23 straight-line instructions, banks alternated by slot and ports streaming.
+     - ``virus`` (FIGURE virus_ipc_per_lane 0.9583)
+   * - R31
+     - The die is 205.038 x 164.970 um, 1.2429:1, while the outline that the chip tiles is
+       specified at 1.25:1.
+     - moderate
+     - The north and south margins are trimmed to a die of 205.038 x 164.030 um with the core,
+       rows, tracks and macros kept.
+     - floorplan report of the build of commit a945316 (die 205.038 x 164.030 um)

@@ -1,0 +1,130 @@
+Closure of the sign-off misses
+==============================
+
+The first ``make signoff`` build (clean clone of commit dab8704, runs/signoff_run.rst) ended
+SIGNOFF OPEN with routing, drc, lvs, slack, clocks and electrical open, and the own clock tree
+check failing. This record takes each class in turn: its cause, what was changed, and the figures
+before and after with the run that gave them. No target, limit or constraint was eased. The tile
+is not yet signed off, and no routed build has been made with the changes below.
+
+Routing, DRC and LVS
+--------------------
+
+Cause: the ECO stage ran ``extract_parasitics`` on the routed database and wrote ``6_eco.odb``
+afterwards. Extraction drops the router's patches from the database it works on, so the DEF and
+GDS lost them. The ECO stage now writes every database before any extraction and extracts in a
+session of its own (``flow/extract.tcl``) that writes only the SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before (first make signoff build)
+     - after (same ``6_route.odb``, database written first)
+   * - routing
+     - 1 short, 33,852 minimum-area, 16,568 corner-spacing and 59 other markers
+     - 1 short
+   * - drc
+     - V1.M2.EN.2 17,741, M3.S.6 2,512, M2.S.6 638, V1.S.3 38, M2.S.2 3, 4 M2 shapes missing
+     - clean in every window
+   * - lvs
+     - the short and the 4 missing M2 shapes
+     - the short alone
+
+The short (VDD to ``g_lane[0].u_lane/_01819_`` on M3 at 36.017, 89.910 um) is one of the two
+violations that the router itself left after its nine rounds, a signal wire touching the M3 pad
+of a VDD via stack. The ECO stage's rounds now route again from the routed database. The rerun is
+described in runs/signoff_run.rst (section Routing, DRC and LVS with the database written before
+extraction). The ``drc`` pending row was removed after it.
+
+Clock tree
+----------
+
+The branches of the first build's tree were compared at the tree stage, on global routes and
+extracted (runs/clock_branches.rst). The global-route estimate predicts the extracted leaf
+latency (correlation 0.97), and the tree-stage estimate does not (0.54, 47.5 ps early). The
+latest leaves and the 229 ps slews come from the ingress ``asm_word`` clock gates, whose
+registers lie on both sides of the context macro row.
+
+A trial tree (runs/clock_tree_gr.rst) cloned those gates per side of the row, clustered at 22 um,
+put the root beside the ``clk`` port, balanced on global routes and scheduled the SRAM clock
+pins. Judged on a fresh global route before repair, the latest register went from 498.0 to
+432.7 ps (405.7 ps with the clock on M6 and M7), register-path skew at SS to 60.6 / 71.9 ps
+(53.6 / 54.7 ps), and SRAM write pins missing hold at FF from 427 to 41 (8). Every target is still
+missed, so the trial is kept as patches and the flow's tree is unchanged. The balance done on one
+global route does not hold on the next one, and the row crossings still cost about 82 ps a stage.
+
+Setup and hold
+--------------
+
+Estimates. The first build's repair on global routes left -104.0 ps, which extraction read as
+-207.1 ps. Per-layer RC fitted to that extraction, with the resistance of M2, M3, V1 and V2 at 1.8
+times the fitted value for the driver-to-sink resistance that the global routes miss on
+high-fanout nets, brought the mean error on the 300 worst endpoints from +76.6 to +7.9 ps and the
+TNS to within 9 % (runs/rc_correlation.rst). The groute and fill stages source it. A whole-tile
+comparison recommends 1.6 on those layers and 1.3 on M4 to M7, which is not yet in the file.
+
+On the next build (commit a945316) the tree stage read +4.0 ps on placement parasitics and the
+fitted global-route estimate -300.6 ps and -185.3 ns before repair. A placement estimate at 2.5
+times the signal wire resistance and 1.15 times its capacitance gives that TNS, and
+``flow/cts.tcl`` now repairs on it. Judged on a fresh global route, that cut the failing endpoints
+before the groute stage's repair from 3,188 to 795 and the TNS from -185.3 to -57.4 ns
+(runs/rc_correlation.rst, section Placement estimate).
+
+A fanout cap of 24 at placement, aimed at the high-fanout nets that the estimate reads too fast,
+was tried in that build and reverted: ``repair_design`` took hold buffers (HB1xp67, HB3xp67) and
+BUFx2 as fanout buffers, and placed setup fell from -3.8 to -443.2 ps. With those cells barred
+for the repair, a copy placed at -36.2 ps with 1,685 more buffers. It was not taken further.
+
+ECO loop. ``flow/eco.tcl`` repairs the extracted routed tile in rounds: setup, the scan inputs'
+hold, hold at both corners, then slew and capacitance with ``scan_mode`` freed; legalization of
+new and resized cells only; an incremental global route of the changed nets; detailed routing;
+extraction in its own session. Rounds repeat while anything misses and stop on a round that gains
+less than 1 ps or loses more than 2 ps. The repair runs before the incremental global route
+starts, since with global routes loaded the resizer built buffer trees from them and failed on
+nets with a load in the driver's routing cell (RSZ-0074).
+
+Not done yet: the write-back bank select of ``u_dispatch`` replicated per macro column, lockup
+latches where a chain crosses clock branches, and the placement of the ``mem_req_data`` output
+flops. They wait for a routed build with the changes above.
+
+Constraints in shift mode
+-------------------------
+
+The shift-mode miss of ``rst_n`` to ``axi_awready`` (-155.8 ps) came from the reset's
+``set_max_delay`` meeting the AXI output delay through the scan-mode reset bypass. The
+specification now says that the tester holds ``rst_n`` high through scan test, shift and capture
+alike (Test and scan, and the mode table), the shift SDC holds it at 1 by case analysis with that
+reason, and the scan flush simulation shifts with ``rst_n`` high. The crossing entry for
+``rst_n`` in shift mode matched nothing after that and was removed. On the first build's routed
+database, rerun with these constraints, the miss was gone from the slack check and crossings
+passed 11 of 11.
+
+Electrical
+----------
+
+Unchanged so far: the ECO loop's ``repair_design`` with ``scan_mode`` freed is meant for the slew
+misses behind the scan delay cells and on the clock gates' test enables, and has not yet run on a
+routed build. The egress output flops over their capacitance limit have no port buffer yet.
+
+Virus, outline and size
+-----------------------
+
+- The virus run was rebuilt to 0.9583 instructions per cycle and lane (FIGURE virus_ipc_per_lane,
+  goal 0.94), with the macro accesses and port duties in doc/power.rst (Virus workload). On the
+  first build's routed tile it gave 107.88 mW and 1.91 % drop on VDD and 1.88 % on VSS.
+- The die is 205.038 x 164.030 um (1.25:1, 33,632 um2), with the core, rows, tracks and macros
+  kept. The IR estimate was run again on its grid (runs/ir_estimate.rst) and sign-off's bump
+  sources moved with it.
+- The planned size is corrected in the README to 71,507 synthesized and about 82,000 placed cells
+  at two lanes.
+
+Run time
+--------
+
+The first build's detailed route took 2 h 57 min (rounds 0 to 3 took 43, 43, 35 and 22 minutes,
+61,125 violations after round 0), and its groute stage 49 minutes. On the build of commit a945316
+the groute stage's first setup pass took 40 minutes from -300.6 ps, which the calibrated tree-stage
+repair is meant to shorten. The route stage now writes its markers every round, so that round 0
+can be read by region. No build has yet been timed end to end with these changes, and the aim of
+about four hours for ``make signoff`` is not yet shown.

@@ -37,7 +37,7 @@ extracted parasitics (runs/signoff_run.rst). Earlier rows name their run. Run re
 | coverage, lines and branches | >= 90% | 100% and 100%, with 3 exclusions | runs/coverage.rst |
 | placed instances | about 71,500 synthesized and 82,000 placed at two lanes (corrected planned size, see below) | 82,264 cells and 14 macros routed, taps and fill aside | runs/signoff_run.rst |
 | utilization | 53% at the floorplan | 53.0% at the floorplan, 57.8% routed (without taps and fill) | runs/signoff_run.rst |
-| outline | 1.25:1, wide in x, fixed at freeze | die 205.038 x 164.970 um, core 200.718 x 160.650 um | doc/spec.rst |
+| outline | 1.25:1, wide in x, fixed at freeze; die area 33,600 to 33,826 um2 | die 205.038 x 164.030 um (33,632 um2), core 200.718 x 160.650 um, floorplan of the build of a945316 (not yet routed) | doc/spec.rst |
 | SLVT share of cells | <= 32% | 17.8% routed | runs/signoff_run.rst |
 | clock skew on register paths | 25 ps (budget) | 141.6 ps setup, 123.8 ps hold at SS, routed and extracted; 37.2 ps at the tree stage with the new balance (not yet routed) | runs/signoff_run.rst, runs/clock_tree.rst |
 | scan chains | 12, balanced | 12 of 913 to 914 flops, flush passes on the routed netlist | runs/signoff_run.rst |
@@ -70,10 +70,14 @@ unrepaired, `signoff run` in every mode, and the own checks. It ends SIGNOFF OPE
 passed, so the tile is not signed off: routing, DRC, LVS, slack, clocks and electrical stay open,
 each listed in `signoff/pending` with its figures, and the own clock tree check fails.
 
-The flow on main has moved past that build in two ways that no routed build has seen yet: the
-repair on global routes repeats while a slack is negative (a second pass took the build's -104.0
-ps to +30.1 ps on a copy), and the tree stage balances early register sinks (skew on placement
-parasitics 64.4 to 37.2 ps at SS, runs/clock_tree.rst).
+The flow on main has moved past that build in ways that no routed build has seen yet
+(runs/closure.rst): the ECO stage writes its databases before extraction, which took the DRC
+markers and the missing shapes away on a rerun of that build's route, and repairs the extracted
+tile in rounds with incremental routing; the global-route estimate uses layer RC fitted to
+extraction, and the tree stage repairs on a placement estimate calibrated to it; the repair on
+global routes repeats while a slack is negative; the tree stage balances early register sinks;
+and the die is trimmed to 1.25:1. A build of commit a945316 ran to global routing in this form
+of the flow, before the calibrated tree-stage repair was added.
 
 Closed:
 
@@ -90,15 +94,15 @@ Closed:
 
 Open (signoff/pending lists each):
 
-- Routing: the router ends at 2 violations of its own, but sign-off's rule check finds 1 short,
-  33,852 minimum-area and 16,568 corner-spacing markers, mostly in the lane band, where the
-  vertical demand is highest; the DRC deck finds V1.M2.EN.2 and corner-spacing markers there, and
-  4 M2 shapes of the database are missing from the GDS. Their cause is not known.
+- Routing and LVS: one short on M3, VDD to a lane net, left by the router after its nine rounds.
+  The DRC markers and the 4 missing M2 shapes came from the ECO stage writing its database after
+  extraction, and went with the fix on a rerun (runs/signoff_run.rst).
 - Timing: -207.1 ps of setup at SS (TNS -12.5 ns) and -20.2 ps of hold at FF on extracted wires,
-  and 4,141 slew misses. The repair on global routes now runs before detailed routing; the ECO
-  repair after routing has run only as a trial.
+  and 4,141 slew misses, in the first build. The estimates are now calibrated to extraction and
+  the ECO stage repairs in rounds, but no routed build has been made with them.
 - Clock skew on register paths is 141.6 ps routed against the 25 ps budget, set by late ingress
-  leaves with long wires and by early gated branches.
+  leaves with long wires and by early gated branches. A trial tree judged on global routes
+  improves every clock figure and meets none of the targets (runs/clock_tree_gr.rst).
 
 Known weaknesses:
 
@@ -152,12 +156,15 @@ command and every own check (`scripts/signoff.sh`). Stages are `make synth floor
 scan tree cts groute fill route eco final gds`, each saving its database in `build/flow-out`;
 `groute` repairs setup and hold on global routes before detailed routing. A
 stage reruns when the content of its scripts or settings changes. `ROUTE_END_ITER` bounds the
-detailed router's rounds (default 8, the router's own is 64), and the ECO stage passes the routed
-tile on unrepaired unless `ECO_REPAIR=1` (its repair has run only as a trial, `runs/route.rst`).
+detailed router's rounds (default 8, the router's own is 64). The ECO stage repairs the extracted
+tile in at most `ECO_ROUNDS` rounds (default 3); `ECO_REPAIR=0` passes it on unrepaired.
 The sign-off command and the own checks run side by side (`SIGNOFF_THREADS`, default 11, and
 `CHECK_THREADS`, default 4). Icarus Verilog is needed for the gate-level checks. On this machine the first
 `make signoff` took 5 h 34 min, of it 2 h 57 min in detailed routing (12 threads, 42 GB at its
 peak) and 53 minutes in the sign-off command, which writes `runs/signoff.csv` (`--record`).
+The own checks also compare the abstract with the database (`check-abstract`), the timing models
+with flat timing (`check-boundary`) and run memory BIST with back-annotated delays at SS and FF
+(`check-bist-sdf CORNER=ss|ff`); each has a `-fails` target that shows it failing on bad input.
 `scripts/run_record.py` writes a build's stage table (runs/signoff_run_stages.rst).
 
 ## Layout of the repository
