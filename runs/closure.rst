@@ -71,6 +71,39 @@ times the signal wire resistance and 1.15 times its capacitance gives that TNS, 
 before the groute stage's repair from 3,188 to 795 and the TNS from -185.3 to -57.4 ns
 (runs/rc_correlation.rst, section Placement estimate).
 
+The groute stage of that build, which still had the platform's values at the tree stage, ran
+from 14:57 to 17:24 on 8 threads: pin access and the global route 27 minutes, then two repair
+passes on the fitted estimate::
+
+    [INFO FLW-0090] After repair pass 1 on global routes: setup -67.3 ps, hold -47.5 ps.
+    [INFO FLW-0090] After repair pass 2 on global routes: setup 9.0 ps, hold 11.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - groute stage, build of a945316
+     - setup SS (ps)
+     - setup TNS (ns)
+     - hold SS / FF (ps)
+     - area (um2)
+   * - before repair
+     - -300.6
+     - -185.3
+     - -53.2 / -104.4
+     - 18,907
+   * - after two passes
+     - +9.0
+     - 0
+     - +24.0 / +11.4
+     - 19,309
+
+The first pass's setup repair took 40 minutes (1,852 cells resized, 1,357 of them to a faster Vt,
+and 102 buffers), its scan-input hold repair about 30 minutes for 3,121 delay cells, and the
+legalization and reroute of the changed nets took setup from -6.6 back to -67.3 ps. Together with
+the 3,967 delay cells of the tree stage, about 7,100 delay cells now stand in front of scan inputs,
+which is the hold cost of the skew between neighbours on a chain. Whether the +9.0 ps holds after
+detailed routing is not yet known.
+
 A fanout cap of 24 at placement, aimed at the high-fanout nets that the estimate reads too fast,
 was tried in that build and reverted: ``repair_design`` took hold buffers (HB1xp67, HB3xp67) and
 BUFx2 as fanout buffers, and placed setup fell from -3.8 to -443.2 ps. With those cells barred
@@ -124,7 +157,7 @@ Run time
 
 The first build's detailed route took 2 h 57 min (rounds 0 to 3 took 43, 43, 35 and 22 minutes,
 61,125 violations after round 0), and its groute stage 49 minutes. On the build of commit a945316
-the groute stage's first setup pass took 40 minutes from -300.6 ps, which the calibrated tree-stage
-repair is meant to shorten. The route stage now writes its markers every round, so that round 0
+the groute stage took 2 h 27 min, 2 h of it in repair from -300.6 ps, which the calibrated
+tree-stage repair is meant to shorten. The route stage now writes its markers every round, so that round 0
 can be read by region. No build has yet been timed end to end with these changes, and the aim of
 about four hours for ``make signoff`` is not yet shown.
