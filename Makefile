@@ -185,7 +185,8 @@ $(VIEWS)/evt_tile.gds: $(OUT)/6_final.gds
 check-floorplan: $(OUT)/4_scan.odb
 	ODB=$(OUT)/4_scan.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# A copy of the stitched database with one macro mirrored to MX, and one with a forked scan chain, must each fail.
+# A copy of the stitched database with one macro mirrored to MX, one with a forked scan chain and one with every chain
+# stitched in name order must each fail.
 check-floorplan-fails: $(OUT)/4_scan.odb
 	@mkdir -p $(OUT)/cases
 	ODB=$(OUT)/4_scan.odb BAD=$(OUT)/cases/macro_mx.odb $(OPENROAD) tests/cases/macro_mx.tcl
@@ -196,6 +197,10 @@ check-floorplan-fails: $(OUT)/4_scan.odb
 	@if ODB=$(OUT)/cases/scan_fork.odb $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/cases/scan_fork.log 2>&1; then \
 	  echo "check_floorplan passed a forked scan chain"; exit 1; fi
 	@grep "chain forks after" $(OUT)/cases/scan_fork.log
+	ODB=$(OUT)/4_scan.odb BAD=$(OUT)/cases/scan_scramble.odb $(OPENROAD) tests/cases/scan_scramble.tcl
+	@if ODB=$(OUT)/cases/scan_scramble.odb $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/cases/scan_scramble.log 2>&1; then \
+	  echo "check_floorplan passed scan chains stitched across the tile"; exit 1; fi
+	@grep "um from flop to flop on average, more than" $(OUT)/cases/scan_scramble.log
 
 # ABSTRACT
 # The abstract and its pin table against the database they were written from: pins, the reserved M7 tracks, and

@@ -24,7 +24,7 @@ proc location {inst} {
 # CHAIN ORDER
 # The flops are cut into twelve bands of equal count by height. Each chain runs east along the lower half of its band
 # and back west along the upper half, so that it starts and ends near its pins on the west edge.
-set by_height [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[location $inst]}]]
+set by_height [lsort -integer -index 2 [lmap inst $flops {list $inst {*}[location $inst]}]]
 set total [llength $by_height]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {

@@ -229,10 +229,22 @@ proc trace_chain {k} {
     }
     dict set visited [$inst getName] 1
     incr length
+    if {[info exists last]} {
+      lassign [$last getLocation] x0 y0
+      lassign [$inst getLocation] x1 y1
+      set ::scan_hops [expr {$::scan_hops + 1}]
+      set ::scan_distance [expr {$::scan_distance + (abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]
+    }
     set net [[$inst findITerm QN] getNet]
     set last $inst
   }
 }
+
+# Chains are ordered by place, so neighbouring flops stand a few cell widths apart. The stitch of the first build
+# ordered them by x alone and ran 40 um from flop to flop on average, 440 mm of scan wire in all.
+set scan_hops 0
+set scan_distance 0.0
+set scan_hop_limit 5.0
 
 set lengths {}
 set stitched 0
@@ -254,6 +266,14 @@ if {$stitched == 0} {
   fail "the chains hold [tcl::mathfunc::max {*}$lengths] flops at most, so not all $scan_flops scan flops are on them"
 } else {
   puts "scan chains: $lengths"
+}
+if {$scan_hops > 0} {
+  set mean_hop [expr {$scan_distance / $scan_hops}]
+  if {$mean_hop > $scan_hop_limit} {
+    fail [format "scan chains run %.1f um from flop to flop on average, more than %.1f um" $mean_hop $scan_hop_limit]
+  } else {
+    puts [format "scan chains run %.1f um from flop to flop on average, %.0f um in all" $mean_hop $scan_distance]
+  }
 }
 
 # RESULT
