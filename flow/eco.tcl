@@ -198,9 +198,15 @@ if {!$::env(ECO_REPAIR)} {
   for {set round 1} {$round <= $rounds} {incr round} {
     utl::info FLW 81 [format "ECO round %d: setup %.1f ps, hold %.1f ps, %d slew or capacitance, %d antenna violations." \
       $round [dict get $best setup] [dict get $best hold] [dict get $best electrical] [dict get $best antennas]]
-    repair_round $round
-    write_db $out/6_eco_round$round.odb
-    extract $out/6_eco_round$round.odb round$round
+    # A round that stops on an error leaves the database kept so far in place, and the stage goes on with it.
+    if {[catch {
+      repair_round $round
+      write_db $out/6_eco_round$round.odb
+      extract $out/6_eco_round$round.odb round$round
+    } message]} {
+      utl::warn FLW 88 "ECO round $round stopped: $message. Round $best_round is kept."
+      break
+    }
     set state [slack_report round$round]
     if {![gains $state $best]} {
       utl::info FLW 86 "ECO round $round made no progress; round $best_round is kept."

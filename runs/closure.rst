@@ -7,6 +7,17 @@ check failing. This record takes each class in turn: its cause, what was changed
 before and after with the run that gave them. No target, limit or constraint was eased. The tile
 is not yet signed off, and no routed build has been made with the changes below.
 
+Scan chain order
+----------------
+
+The stitch ordered each chain by x alone, so scan inputs were wired across the height of the
+tile: 438,682 um of driver-to-input distance over 10,964 scan flops, about a third of the first
+build's routed wire, on nets shared with functional loads. Stitched by height as intended, the
+same placement needs 26,369 um, and a global route of it converges after one extra iteration
+where the old stitch was still congested after eleven (runs/scan_order.rst). This is a likely
+cause of the vertical overflow over the lane band, of the long detailed route, of the slew misses
+at scan inputs and of much of the scan-input hold repair. No build has been routed with it yet.
+
 Routing, DRC and LVS
 --------------------
 
@@ -116,6 +127,25 @@ extraction in its own session. Rounds repeat while anything misses and stop on a
 less than 1 ps or loses more than 2 ps. The repair runs before the incremental global route
 starts, since with global routes loaded the resizer built buffer trees from them and failed on
 nets with a load in the driver's routing cell (RSZ-0074).
+
+The loop's steps up to the detailed route were run once on a copy of the filled database of the
+build of commit a945316 (4 threads), with two edits to a copy of ``flow/eco.tcl``: the extraction
+session was replaced by one that writes the fitted global-route estimate as a SPEF
+(``estimate_parasitics -global_routing -spef_file``), and the round returned before
+``detailed_route``. The stage read that SPEF for both corners, found no setup or hold miss and
+3,872 slew or capacitance misses, and its round then ran without error::
+
+    [INFO RSZ-0034] Found 1068 slew violations.
+    [INFO RSZ-0039] Resized 563 instances.
+    [INFO RSZ-0038] Inserted 1015 buffers in 1068 nets.
+    [INFO FLW-0082] ECO round 1: wires taken out of 3471 new or changed nets.
+
+The incremental global route of those nets ended without error, and neither RSZ-0074 nor
+EST-0104 came up. An earlier version of the test, which estimated the parasitics in the same
+session instead of reading a SPEF, stopped with EST-0104 at the first repair. The detailed route
+of an ECO round and the extraction after it have not run yet. A round that stops on an error now
+leaves the database kept so far in place (FLW-0088), so that a failing round cannot cost the
+routed tile.
 
 Not done yet: the write-back bank select of ``u_dispatch`` replicated per macro column, lockup
 latches where a chain crosses clock branches, and the placement of the ``mem_req_data`` output

@@ -47,7 +47,7 @@ layers and adjustments, 30 extra iterations allowed, 3 threads) gave:
      - wire
      - M3 / M5 / M7 usage
    * - by x
-     - still congested after 7 extra iterations
+     - still congested after 11 extra iterations (stopped)
      -
      -
    * - by height
