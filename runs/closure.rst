@@ -115,6 +115,21 @@ the 3,967 delay cells of the tree stage, about 7,100 delay cells now stand in fr
 which is the hold cost of the skew between neighbours on a chain. Whether the +9.0 ps holds after
 detailed routing is not yet known.
 
+To see it, that database went through one round of detailed routing (``ROUTE_END_ITER`` = 0, 10
+threads, 59 minutes, 54,587 violations left for the later rounds) and the ECO stage's extraction
+with the repair off. It read::
+
+    setup_ss_ps -15.2
+    hold_ss_ps 23.3
+    setup_ff_ps 219.1
+    hold_ff_ps -6.5
+    setup_tns_ps -25.6
+    electrical_violations 4062
+
+So the fitted estimate read setup 24 ps and hold at FF 18 ps better than extraction, where the
+first build's estimate read 103 ps better. After one round the routes still detour around their
+violations, and the later rounds can move them, so this is not the final extracted figure.
+
 A fanout cap of 24 at placement, aimed at the high-fanout nets that the estimate reads too fast,
 was tried in that build and reverted: ``repair_design`` took hold buffers (HB1xp67, HB3xp67) and
 BUFx2 as fanout buffers, and placed setup fell from -3.8 to -443.2 ps. With those cells barred

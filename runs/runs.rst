@@ -240,3 +240,13 @@ and the DRC count is the router's own.
      - 2
      - 11,340 + 7,303
      - signoff_run.rst
+   * - build with the fitted global-route estimate and the trimmed die, one round of detailed route
+     - a945316
+     - detailed route round 0 (54,587 violations left), extraction; not finished
+     - +9.0 (global routes), -15.2 (extracted)
+     - 0.0, -0.03
+     - +11.4, -6.5 (FF)
+     - 0 (after pin access and congestion rounds)
+     - 54,587
+     - 19,309 um2 (60%)
+     - closure.rst

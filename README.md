@@ -76,8 +76,10 @@ markers and the missing shapes away on a rerun of that build's route, and repair
 tile in rounds with incremental routing; the global-route estimate uses layer RC fitted to
 extraction, and the tree stage repairs on a placement estimate calibrated to it; the repair on
 global routes repeats while a slack is negative; the tree stage balances early register sinks;
-and the die is trimmed to 1.25:1. A build of commit a945316 ran to global routing in this form
-of the flow, before the calibrated tree-stage repair was added.
+and the die is trimmed to 1.25:1. A build of commit a945316 ran in this form of the flow, before
+the calibrated tree-stage repair and the scan order fix were added, through one round of detailed
+routing. Its global-route estimate after repair read +9.0 ps of setup at SS and +11.4 ps of hold
+at FF, and extraction of the one-round route -15.2 ps and -6.5 ps (runs/closure.rst).
 
 Closed:
 
