@@ -60,5 +60,14 @@ than 5 um apart on average. On the stitch by x it reads 39.9 um and fails, on th
 2.3 um. ``make check-floorplan-fails`` adds a copy of the stitched database whose chains are
 stitched again in the order of their flops' names, which reads 8.1 um and must fail.
 
-No build has yet gone through the tree, routing and extraction with the new order, so its effect
-on hold repair, slew and detailed routing time is not measured yet.
+A copy of that placement went on through the tree stage with the new order and the calibrated
+tree-stage repair (``build/flow-new``, 6 threads). The scan inputs' hold repair there needed 7,684
+delay cells (6,416 inputs below the 10 ps margin in its first round), where the same stage had
+needed 3,967 on the stitch by x: the long hops had added delay that short ones lack. A shift
+path from one flop's output straight to its neighbour's scan input misses hold at FF whenever the
+two clock pins stand further apart than the flop's clock-to-output less the hold time, and with
+neighbours on different leaves of the tree that is the common case. Stitching again after the tree
+is built, neighbours on one leaf first, would remove most of these cells; it has not been tried.
+
+No build has yet been routed and extracted with the new order, so its effect on slew and on
+detailed routing time is not measured yet.
