@@ -130,6 +130,29 @@ So the fitted estimate read setup 24 ps and hold at FF 18 ps better than extract
 first build's estimate read 103 ps better. After one round the routes still detour around their
 violations, and the later rounds can move them, so this is not the final extracted figure.
 
+A second build from the same placement (``build/flow-new``, 6 threads) took the scan order fix
+and the calibrated tree-stage repair. Its groute stage finished pin access and the global route in
+16 minutes, with no overflow after one extra iteration and 731,458 um of wire (M3 39 %, M5 12 %,
+M7 0.4 % of their derated capacity). Before any repair there, the fitted estimate read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - groute stage, before repair
+     - setup SS (ps)
+     - setup TNS (ns)
+     - hold SS / FF (ps)
+   * - build of a945316 (scan by x, platform values at the tree stage)
+     - -300.6
+     - -185.3
+     - -53.2 / -104.4
+   * - scan by height, calibrated tree-stage repair
+     - -19.0
+     - -0.03
+     - -20.2 / -2.8
+
+Its repair, detailed route and extraction had not run when this record was written.
+
 A fanout cap of 24 at placement, aimed at the high-fanout nets that the estimate reads too fast,
 was tried in that build and reverted: ``repair_design`` took hold buffers (HB1xp67, HB3xp67) and
 BUFx2 as fanout buffers, and placed setup fell from -3.8 to -443.2 ps. With those cells barred

@@ -69,5 +69,7 @@ two clock pins stand further apart than the flop's clock-to-output less the hold
 neighbours on different leaves of the tree that is the common case. Stitching again after the tree
 is built, neighbours on one leaf first, would remove most of these cells; it has not been tried.
 
-No build has yet been routed and extracted with the new order, so its effect on slew and on
+On the global routes of that build the tile routed with no overflow after one extra iteration and
+731,458 um of wire, and the fitted estimate read -19.0 ps of setup at SS before any repair there
+(runs/closure.rst). No build has yet been routed in detail and extracted with the new order, so its effect on slew and on
 detailed routing time is not measured yet.

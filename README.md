@@ -79,7 +79,10 @@ global routes repeats while a slack is negative; the tree stage balances early r
 and the die is trimmed to 1.25:1. A build of commit a945316 ran in this form of the flow, before
 the calibrated tree-stage repair and the scan order fix were added, through one round of detailed
 routing. Its global-route estimate after repair read +9.0 ps of setup at SS and +11.4 ps of hold
-at FF, and extraction of the one-round route -15.2 ps and -6.5 ps (runs/closure.rst).
+at FF, and extraction of the one-round route -15.2 ps and -6.5 ps (runs/closure.rst). A second build
+from the same placement with both added read -19.0 ps of setup at SS and -0.03 ns of TNS on
+global routes before any repair there, against -300.6 ps and -185 ns, with no overflow after one
+extra round of global routing (runs/scan_order.rst).
 
 Closed:
 
