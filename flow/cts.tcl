@@ -17,8 +17,14 @@ free_scan_enable
 # REPAIR
 # Setup at SS, then hold at both corners, where FF binds. The margins leave room for routing and for the flat timing
 # of the chip, which reads hold a few picoseconds worse than the block alone.
+# scan_mode is held by case analysis, and repair_design skips a net so held: it is freed for repair_design alone, so
+# that its tree to every clock gate's test enable is repaired on these wire values. Built at placement on the
+# platform's values alone, that tree read 935 ps of slew here and 386 ps extracted, against 320 ps (second make
+# signoff build, runs/signoff_run2.rst).
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_scan_hold 10 8 -placement scan_hold
 repair_timing -hold -hold_margin 15
