@@ -70,6 +70,9 @@ proc repair_on_global_routes {setup_margin hold_margin scan_hold_margin} {
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
     utl::info FLW 90 [format "After repair pass %d on global routes: setup %.1f ps, hold %.1f ps." $pass $setup $hold]
-    if {$setup >= 0 && $hold >= 0} break
+    # Hold repair and legalisation give back part of the setup margin, so another pass follows until setup is within
+    # 5 ps of it. One pass that stopped at 0 left 13.0 ps, where extraction of the previous build had read 27 ps less
+    # than its global-route estimate.
+    if {$setup >= $setup_margin - 5 && $hold >= 0} break
   }
 }
