@@ -10,7 +10,14 @@ read_db $out/6_route.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 free_scan_enable
+
+# WIRE VALUES
+# The resizer judges the nets that it visits on placement estimates, not on the extraction: in a round on the second
+# build, repair_design found 6 slew misses where the extraction had 137. The tree stage's fitted values are set, so
+# that those estimates track extraction as closely as placement can.
 source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -resistance [expr {3.23151E-02 * 2.5}] -capacitance [expr {1.73323E-01 * 1.15}]
 
 # LAYERS
 # As in the groute stage.
@@ -182,12 +189,36 @@ proc repair_round {round} {
   utl::info FLW 82 "ECO round $round: wires taken out of $changed new or changed nets."
   global_route -end_incremental
 
-  detailed_route \
-    -output_drc $::reports/6_eco_drc_$round.rpt \
-    -or_seed 42 \
-    -droute_end_iter $::env(ROUTE_END_ITER) \
-    -drc_report_iter_step 5 \
-    -verbose 1
+  # The router can stop with DRT-1231 on a pin without an access point, on a net that the round did not touch. The
+  # net's wires are taken out and the route is run again, at most three times.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc $::reports/6_eco_drc_$round.rpt \
+        -or_seed 42 \
+        -droute_end_iter $::env(ROUTE_END_ITER) \
+        -drc_report_iter_step 5 \
+        -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt == 3 || ![llength $pins]} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set iterm [$::block findITerm [string map {\\ ""} $pin]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "DRT-1231 names $pin, which is on no net."
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      utl::info FLW 89 "ECO round $round: no access point on $pin, wires of [[$iterm getNet] getName] taken out."
+    }
+  }
   if {![design_is_routed]} {
     utl::error FLW 83 "The design has unrouted nets after ECO round $round."
   }
