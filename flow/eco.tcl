@@ -208,7 +208,7 @@ proc repair_round {round} {
       error $message
     }
     foreach {line pin} $pins {
-      set iterm [$::block findITerm [string map {\\ ""} $pin]]
+      set iterm [$::block findITerm $pin]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "DRT-1231 names $pin, which is on no net."
       }
