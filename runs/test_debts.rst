@@ -177,7 +177,7 @@ The reset check (``tb/gls/reset_x_tb.sv``) now also requires ``msg_out_valid`` a
 Shift-DR after ``trst_n``, with ``tdo`` known and right at every rising ``tck`` edge there. The run
 lasts until the read ends, 731 samples against 247. It was run on the elaborated RTL only, with
 ``scripts/gls_elaborate.sh`` and the ``iverilog`` and ``vvp`` commands of ``scripts/gls_sim.sh``
-into a scratch folder. The netlist run of ``make check-reset-x`` was not made.
+into a scratch folder.
 
 .. list-table::
    :header-rows: 1
@@ -195,5 +195,13 @@ into a scratch folder. The netlist run of ``make check-reset-x`` was not made.
      - pass
      - ``FAIL reset_x: tdo is x in Shift-DR for IDCODE bit 0, expected 1``, 32 failures
 
-The two cases are not yet in ``make check-reset-x-fails``. The head, class and data outputs still
-read X while their valid is low, which the check notes and allows.
+Both cases are now part of ``make check-reset-x-fails``, beside the RTL without the reset of
+``axi_bvalid`` and a netlist whose ``mem_req_valid`` flop has no reset. Run on a clean clone of
+d976481 against the routed netlist of the second ``make signoff`` build, each of the four failed
+as intended::
+
+    PASS check-reset-x-fails: axi_bvalid X in the RTL case, mem_req_valid X in the netlist case, msg_out_valid offered from reset, tdo X in Shift-DR
+
+The netlist run of ``make check-reset-x`` passed in the second ``make signoff`` build
+(runs/signoff_run2.rst). The head, class and data outputs still read X while their valid is low,
+which the check notes and allows.
