@@ -120,6 +120,14 @@ up 3 times (all in ``hazards``) and was never followed by an idle grant, and the
 condition never came up. These counts came from a copy of ``evt_tile.sv`` with a counting
 process, and show only that the first corner is reached.
 
+A formal check over the event side and the lanes followed (runs/head_state_formal.rst,
+``tests/formal/run.sh``). The grant correction's faulted update rule was proven by k-induction
+to give the same freshness as the original at every idle grant, with about 40 invariants between
+the units proven alongside. The two-design miter proof of that fault and every check of the
+class-0 fault stayed undecided, with no difference found in 12 miter cycles and 19 cycles of a
+single-copy check. Both faults therefore stay listed as argued, the first with its key step
+proven.
+
 ``reset_core`` order
 --------------------
 

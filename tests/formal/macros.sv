@@ -1,0 +1,39 @@
+// Register file macro and clock gate cell as plain models for formal runs.
+module fakeregfile_128x64 (
+  input             rclk,
+  input             ren_in,
+  input      [6:0]  raddr_in,
+  output reg [63:0] rdata_out,
+  input             wclk,
+  input             wen_in,
+  input      [6:0]  waddr_in,
+  input      [63:0] wdata_in,
+  input      [63:0] wmask_in
+);
+
+  reg [63:0] mem [0:127];
+
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+endmodule
+
+// The lane's gated flops are rewritten as enabled flops on clk for the formal runs, so this
+// output drives nothing there.
+module ICGx1_ASAP7_75t_L (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  assign GCLK = CLK & (ENA | SE);
+
+endmodule
