@@ -178,10 +178,10 @@ period.
 The top must therefore:
 
 - clock the router's and gateway's port registers at the tile's mean register arrival, or count
-  the difference against its own side of each budget. On the routed tile of the first
-  ``make signoff`` run (commit dab8704) the extracted ``clk`` leaves arrived from 333.0 to
-  460.5 ps at SS, median 384.1 ps, and the tile's own port registers of ``clk`` spread by 66.2 ps
-  against the 55.6 ps that sign-off allows;
+  the difference against its own side of each budget. On the routed tile of release 1.0 (the
+  third ``make signoff`` run) the extracted ``clk`` registers arrive from 342.9 to 403.1 ps at SS,
+  mean 373.1 ps (own clock tree check), and sign-off puts the tile's own port registers of ``clk``
+  within 30.4 ps of its mean ``clk`` arrival of 364.7 ps, against the 55.6 ps that it allows;
 - meet the budgets above on its own wires and logic, with its own derate;
 - time the AXI ports as paths of the divided clock. With the Liberty models these ports relate to
   ``clk``, so the top needs a multicycle of 2 for setup and 1 for hold on them;
@@ -196,16 +196,15 @@ Physical
   a minimum-width M7 wire along any of them at minimum spacing, because the tile keeps 0.048 um
   clear on each side of the track centre over the whole die height. The other M7 tracks carry the
   tile's signals and its M6 to M8 power landings. The M7 reservation check found no shape on the
-  1,068 tracks in the first ``make signoff`` run.
+  1,068 tracks in the third ``make signoff`` run (release 1.0).
 - M8 and M9 carry the tile's power mesh only, straps of 0.48 um with VDD and VSS alternating every
   0.6 um, M8 horizontal and M9 vertical. The M9 straps are the tile's ``VDD`` and ``VSS`` pins.
 - Bumps lie on a 50 um pitch, VDD and VSS in a checkerboard, and land on the M9 straps under each
   pad, so each net has one bump per 5,000 um2. The drop figures assume a 16 um pad, which stays an
   assumption until the bump is specified.
-- Sign-off's power check gave 107.88 mW at TT for the virus workload of commit 8641b75 (macros
-  89.53 mW, clock 6.79 mW, leakage 2.19 mW), and its static drop was 1.91% (13.4 mV) on VDD and
-  1.88% (13.2 mV) on VSS, both on the routed tile of the first ``make signoff`` run (power note,
-  Power and drop at this load). The tile is signed off to 2.4% at virus power, its share of the
+- Sign-off's power check gave 108.12 mW at TT for the virus workload on the routed tile of
+  release 1.0 (macros 89.52 mW, clock 7.94 mW, leakage 2.23 mW), and its static drop was 1.91%
+  (13.4 mV) on VDD and 1.88% (13.2 mV) on VSS, both at the first context macro (runs/signoff_run3.rst). The tile is signed off to 2.4% at virus power, its share of the
   chip's 3% at 1.25 times virus power. A chip level that adds its own drop must take it from the
   same 3%, because the drops of the levels add.
 

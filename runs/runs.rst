@@ -260,3 +260,13 @@ and the DRC count is the router's own.
      - 0
      - 12,044 + 7,303
      - signoff_run2.rst
+   * - third ``make signoff``, clean clone, 8 rounds of detailed route, no ECO round needed
+     - 3eba468 to the tree stage, d976481 after it
+     - GDS, views, full sign-off run (every check passes; electrical failed only on its stale pending row), own checks (clock tree fails) and the release run
+     - +25.6 (extracted)
+     - 0.0
+     - +4.2 (FF)
+     - 0 after 1 round
+     - 0
+     - 11,632 + 7,303
+     - signoff_run3.rst
