@@ -201,17 +201,17 @@ layout run that shows the fault is gone.
      - serious
      - Judge the tree on global routes, which predict extraction, and clone gates per side of
        the row. A trial improves every figure but meets no target yet.
-     - open: the second build, with the calibrated tree-stage repair and the scan order fix,
-       reads 50.0 ps of register-path skew at SS extracted and the latest register at 397.3 ps
-       (runs/signoff_run2.rst, runs/clock_tree_gr.rst)
+     - open: the third build reads 45.2 ps of register-path skew at SS extracted and the
+       latest register at 403.1 ps (runs/signoff_run3.rst); three trees have missed the budget
+       (runs/clock_tree_gr.rst, runs/clock_tree_levels.rst)
    * - R28
      - The repair on global routes meets -104 ps on its estimate, which extraction reads as
        -207 ps, and the tree stage reads +4 ps where global routes read -300 ps.
      - serious
      - Per-layer RC fitted to extraction for the global routes, and a placement estimate
        calibrated to them for the tree stage's repair.
-     - second ``make signoff`` build (runs/signoff_run2.rst): +29.6 ps on global routes after
-       repair, +2.9 ps extracted, and slack passes in every mode
+     - third ``make signoff`` build (runs/signoff_run3.rst): +30.0 ps on global routes after
+       two repair passes, +25.6 ps extracted, and slack passes in every mode
    * - R29
      - In shift mode the reset's delay constraint meets the AXI output delay through the
        scan-mode reset bypass and misses by 155.8 ps, a path no tester exercises.
@@ -240,5 +240,14 @@ layout run that shows the fault is gone.
      - moderate
      - Each chain is ordered again by clock gate and leaf once the tree is built, keeping its
        flops, ends and length.
-     - tree-stage repair on the reordered chains: 1,047 delay cells (runs/scan_hold.rst); open
-       until a routed build has it
+     - third ``make signoff`` build: 1,047 delay cells at the tree stage and 6,032 on global
+       routes, 7,079 against 11,512, and 58.7 % of the core routed (runs/signoff_run3.rst)
+   * - R33
+     - ``scan_mode`` is held by case analysis in every stage after placement, so its buffer tree
+       to the clock gates' test enables is built once on the platform's wire values and never
+       repaired. The routed tile had 88 slew misses at SS on those pins, up to 0.386 ns against
+       0.32 ns.
+     - moderate
+     - The tree-stage repair frees ``scan_mode`` for ``repair_design``, as placement does.
+     - third ``make signoff`` build: 0 slew misses in every mode and corner, worst 0.296 ns
+       (runs/signoff_run3.rst)
