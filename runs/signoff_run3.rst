@@ -189,3 +189,34 @@ The clock tree check read, at SS with derates off::
 
 and 29.6 ps of setup and 31.9 ps of hold skew at FF. The second build read 50.0 and 43.1 ps at SS
 and a latest register at 397.3 ps. The budget stays open (``signoff/pending``, row clock_skew).
+
+Release run
+-----------
+
+With the electrical and utilization rows out of ``signoff/pending`` (clone at commit 9dd0b88,
+``runs/signoff.csv`` as the build's sign-off run had written it, committed in 4df10f9), the
+release bars were run on the same build, alone on 11 threads, from 07:05 to 07:31 (26 min)::
+
+    signoff run signoff/evt_tile.toml --release -j 11 --out build/signoff/evt_tile_release
+    PASS  electrical   19 of 19 items passed, 676 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS evt_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock check compared the project's copy of the locked limits and passed. Every figure matched
+the build's first sign-off run.
+
+Local CI
+--------
+
+``.ci/run`` on a clean clone of 41e4cee with an empty HOME and ``NUM_THREADS=4``, beside the release
+run, passed all six steps in about 25 minutes (flow 1,247 s, function 658 s, early 203 s, placed
+setup -3.8 ps).
+
+Not done in this build
+----------------------
+
+- The clock skew budget of 25 ps is missed (own check, 45.2 ps at SS), and the latest register at
+  403.1 ps stands above a quarter of the period.
+- The register-file clock gating that clears the IR hot spots in the estimate is a patch and not
+  in this build.
+- No ECO round ran, so the DRT-1231 handling in ``flow/eco.tcl`` is still untried end to end.
