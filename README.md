@@ -111,7 +111,9 @@ Open (signoff/pending lists the first):
 
 - Clock skew on register paths is 45.2 ps at SS against the 25 ps budget, and the latest clk
   register arrives at 403.1 ps, above a quarter of the period. Three trees have missed the
-  budget (signoff/pending, row clock_skew).
+  budget (signoff/pending, row clock_skew). A fourth tree cut the insertion delay to 299.3 ps
+  but read 44.3 ps of skew extracted and failed sign-off; it stays a patch
+  (runs/clock_tree_route.rst).
 - IR hot spots at the west context macros are not cleared in the build. Gating each register
   file's clocks by its enables clears all six in the estimate (13.55 to 4.81 mV on VDD) and
   passes the bench, but no build has it (runs/ir_hotspots_gating.rst).
