@@ -113,7 +113,11 @@ Open (signoff/pending lists the first):
   register arrives at 403.1 ps, above a quarter of the period. Three trees have missed the
   budget (signoff/pending, row clock_skew). A fourth tree cut the insertion delay to 299.3 ps
   but read 44.3 ps of skew extracted and failed sign-off; it stays a patch
-  (runs/clock_tree_route.rst).
+  (runs/clock_tree_route.rst). Three more trees moved the trunk to M5 and M6
+  (runs/clock_tree_spine.rst): the best read 27.3 ps extracted with clk registers at 239.8 to
+  274.8 ps, on a spine width that the kit's width tables do not allow; at the legal width the
+  groute stage's route left the leaves at 270.3 to 291.9 ps. None reached sign-off, and the flow
+  is unchanged.
 - IR hot spots at the west context macros are not cleared in the build. Gating each register
   file's clocks by its enables clears all six in the estimate (13.55 to 4.81 mV on VDD) and
   passes the bench, but no build has it (runs/ir_hotspots_gating.rst).
@@ -149,9 +153,12 @@ Known weaknesses:
   judged by timing and mended with delay cells at the scan inputs (7,079 in this build), and the
   flush simulation checks only connection, order and inversion.
 - Hold at FF is thin: +4.2 ps in sign-off, +0.9 ps in the flow's own extraction, on macro views
-  that are typical only. No ECO round has yet run to the end on a routed build: a test round on
-  the second build stopped on DRT-1231, which `flow/eco.tcl` now handles, and that handling has
-  not yet run.
+  that are typical only. No ECO round has yet run to the end on a routed build. A test round on
+  the second build stopped on DRT-1231; the first real round, on the fourth tree's build, hit
+  DRT-1231 twice, took those nets' wires out as `flow/eco.tcl` does, and ended at 218 violations
+  with nets unrouted, so the stage kept the unrepaired database (runs/clock_tree_route.rst). An
+  incremental route of the routed balance on the sixth tree's build ended at 0 violations with
+  nets still unrouted (runs/clock_tree_spine.rst). The cause is not found.
 - Sign-off's DRC deck ran on 72 of the die's 357 windows, drawn by its seed, and set aside 68,425
   markers in 17 rules that it does not judge on stock blocks either.
 - The release build went through `make signoff` in two calls on one clean clone: the first
