@@ -37,7 +37,8 @@ latest leaf stands 71 ps above the insertion target. The build was stopped in it
 The kit's width rules
 ---------------------
 
-Reading the layer rules for the next attempt showed two rules that the earlier wide trunks broke:
+Two of the kit's rules bear on a wide trunk. The first was read before the sixth tree, the second
+only after its detailed route:
 
 - The sign-off deck's M4.W.3 to M7.W.3 forbid a width that is an even multiple of the minimum.
   The fourth tree's 64 nm trunk on M6 is one; its 12 M6.W.3 markers came from there.
@@ -50,7 +51,7 @@ Sixth tree: a spine at three times the width
 --------------------------------------------
 
 The first-level nets (at most 36 um) keep the fifth tree's rule (``clock_trunk``); every net
-above them, from the ``clk`` port to the second level, gets ``clock_spine``, three times the
+above them, from the ``clk`` port's net to the second level's outputs, gets ``clock_spine``, three times the
 width (72 nm on M5, 96 nm on M6) at twice the spacing. This width is odd, so the deck's W.3 rules
 pass it, but it is not in the width tables, which was seen only after the build.
 
@@ -106,7 +107,7 @@ estimates: cts stage setup +0.5 ps at SS, hold +10.2 ps at FF, TNS 0; groute sta
 -6.7 ps before repair and +35.8 ps / +15.0 ps after one pass; 18,533 um2 of cells (57%);
 extraction +41.6 ps / +3.5 ps with 10 slew or capacitance pins.
 
-Detailed routing (12 threads, with a second build running beside it for 30 minutes) took 1 h 18
+Detailed routing (12 threads, with a second build running beside it for part of the time) took 1 h 18
 min and ended its 8 rounds at 21 markers, all ``Rect Only`` on M5 at 7 places on 6 spine nets
 (``clktree_2_10_net`` and five others), where a via's landing juts out of a 72 nm wire. The
 spine used 1,775 um of M5 and 1,208 um of M6 (39 um of M7), the first-level nets 1,461 um of M5
@@ -168,8 +169,13 @@ resized) 270.3 to 291.9 ps, above the insertion target. The cells above the firs
 11 to 46 ps later on the groute stage's route than on the tree stage's route of the same tree
 (``clktree_root_1`` 48.2 against 82.5 ps, ``clktree_3_2`` 89.5 against 134.8 ps, the second level
 under it about 131 against 177 ps), and later than the sixth tree's spine on its groute route
-(``clktree_root_1`` 64.8 ps). The cause was not found: the two routes use the same layers, layer
-values and rules, and differ in the groute stage's pin access and congestion rounds. The cts
+(``clktree_root_1`` 64.8 ps). A fresh global route of the tree stage's own database, with the
+groute stage's layers and no pin access (``tree_levels_report.tcl``, ``PARASITICS=fresh_route``),
+falls between the two: ``clktree_root_1`` 58.6 ps, ``clktree_3_2`` 103.7 ps, the second level
+134.4 to 150.7 ps. The cause was not found: the routes use the same layers, layer values and
+rules, and the groute stage's route differs in pin access, in the cts stage's repairs and in
+its congestion rounds; the global router also counts the spine at fewer tracks than the
+detailed router will give it. The cts
 stage had read setup +3.6 ps at SS and hold +9.4 ps at FF. The build was stopped in its groute
 stage's repair, since the tree already misses the insertion target there.
 
