@@ -188,13 +188,13 @@ stage's procedures and settings: first-level cells toward the 90th percentile, t
 drivers, each step routed again incrementally and extracted before the next is timed. Its
 incremental route is now shared with the ECO stage (``flow/incremental_route.tcl``), which also
 gained the way out that ``signoff help closing`` gives for an incremental route that does not
-end clean: every signal wire taken out and the tile routed again on its guides (FLW-0090), and
-an error when violations or unrouted nets remain (FLW-0083, FLW-0091), since a missing marker
-report is an error too (FLW-0092).
+end clean: every signal wire taken out and the tile routed again on its guides (FLW-0140), and
+an error when violations or unrouted nets remain (FLW-0083, FLW-0141); a missing marker report
+is an error too (FLW-0142).
 
 It was run once, on the sixth tree's routed database (a copy of the stage's scripts in a
 scratch folder, 8 threads, the incremental route's marker limit raised from 0 to 27 there so
-that the 27 ``Rect Only`` markers that its first count read would not stop it). On the
+that the 27 ``Rect Only`` markers that the routed database carried would not stop it). On the
 extraction of the routed tile it read the leaves at 244.1 to 279.4 ps (5% 252.2, 50% 261.6, 95%
 271.7) and delayed 122 first-level cells toward 269.6 ps::
 
@@ -206,8 +206,11 @@ The incremental route of those 221 nets was not small: the detailed router ran p
 whole tile (12 min) and its first round over the whole tile (23 min), 46 min in all at 8
 threads, and ended at 0 markers (251 after the first round; the 27 ``Rect Only`` markers went
 too). The router's routed check then still found unrouted nets, so the stage took every signal
-wire out and began a full route (FLW-0090). Which nets the check found was not printed; the
-stage now asks it to name them. RB_FALLBACK
+wire out and began a full route (printed as FLW-0090 in that run; the patch renumbers it
+FLW-0140, since FLW-0090 is the groute stage's). Which nets the check found was not printed; the
+stage now asks it to name them.
+That full route (8 threads) was still in its first round, at 18,340 markers 80% through, when
+the work stopped, so it has no result.
 
 No extracted figure after the routed balance exists yet, so whether it holds the skew is not
 known.
