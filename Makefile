@@ -31,7 +31,7 @@ LOGIC_LIBS := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,$(wi
 SYNTH_LIBS := $(patsubst $(LIB_DIR)/%.lib.gz,$(OUT)/lib/%.lib,$(LOGIC_LIBS)) $(OUT)/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 
-.PHONY: synth floorplan pdn place scan tree cts groute fill route eco final gds signoff place-gate check-floorplan check-floorplan-fails ci clean FORCE
+.PHONY: synth floorplan pdn place scan tree cts groute fill route eco vt final gds signoff place-gate check-floorplan check-floorplan-fails ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(OUT)/1_synth.v
@@ -46,6 +46,7 @@ groute: $(OUT)/6_groute.odb
 fill: $(OUT)/6_fill.odb
 route: $(OUT)/6_route.odb
 eco: $(OUT)/6_eco.odb
+vt: $(OUT)/6_vt.odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 
@@ -76,6 +77,7 @@ $(eval $(call stamp,6_groute,flow/common.tcl flow/scan_repair.tcl flow/groute_re
 $(eval $(call stamp,6_fill,flow/common.tcl flow/scan_repair.tcl flow/layer_rc.tcl flow/fill.tcl $(wildcard constraints/*.sdc),$(SDC)))
 $(eval $(call stamp,6_route,flow/common.tcl flow/route.tcl,$(ROUTE_THREADS) $(ROUTE_END_ITER)))
 $(eval $(call stamp,6_eco,flow/common.tcl flow/scan_repair.tcl flow/groute_repair.tcl flow/extract.tcl flow/eco.tcl $(wildcard constraints/*.sdc),$(SDC) $(ROUTE_THREADS) $(ROUTE_END_ITER) $(ECO_REPAIR) $(ECO_ROUNDS)))
+$(eval $(call stamp,6_vt,flow/common.tcl flow/extract.tcl flow/vt_balance.tcl flow/vt_balance.sh $(wildcard constraints/*.sdc),$(SDC)))
 $(eval $(call stamp,6_final,flow/common.tcl flow/final.tcl,))
 $(eval $(call stamp,6_gds,,$(FLOW_HOME)))
 
@@ -128,7 +130,14 @@ $(OUT)/6_eco.odb: $(OUT)/6_eco.inputs $(OUT)/6_route.odb
 	NUM_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(OUT)/logs/6_eco.log
 	@cat $(OUT)/reports/6_eco_final.txt
 
-$(OUT)/6_final.odb: $(OUT)/6_final.inputs $(OUT)/6_eco.odb
+# The clock tree is balanced once more on the extraction of the ECO stage's database, by changing the threshold voltage
+# of tree cells, which moves no shape (flow/vt_balance.tcl, run by flow/vt_balance.sh). Setup at SS and hold at FF are
+# timed one corner a session before and after, and the stage stops if the balance made either worse than zero or than
+# before.
+$(OUT)/6_vt.odb: $(OUT)/6_vt.inputs $(OUT)/6_eco.odb
+	flow/vt_balance.sh 2>&1 | tee $(OUT)/logs/6_vt_stage.log
+
+$(OUT)/6_final.odb: $(OUT)/6_final.inputs $(OUT)/6_vt.odb
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(OUT)/logs/6_final.log
 
 # GDS
@@ -269,7 +278,7 @@ check-boundary-fails: $(VIEWS)/evt_tile_ff.lib $(VIEWS)/boundary_ff.tsv
 CHECK_SPEF ?=
 
 .PHONY: check-utilization check-utilization-fails check-clock-tree check-clock-tree-fails check-vt-mix check-vt-mix-fails \
-  check-m7 check-m7-fails
+  check-m7 check-m7-fails check-vt-balance-fails
 
 check-utilization: $(ODB)
 	ODB=$(ODB) $(OPENROAD) scripts/check_utilization.tcl
@@ -313,6 +322,16 @@ check-vt-mix-fails: $(ODB)
 	@if ODB=$(OUT)/cases/vt_all_slvt.odb $(OPENROAD) scripts/check_vt_mix.tcl > $(OUT)/cases/vt_all_slvt.log 2>&1; then \
 	  echo "check_vt_mix passed a tile of SLVT cells"; exit 1; fi
 	@grep "SLVT is .* of the standard cells, above 32%" $(OUT)/cases/vt_all_slvt.log
+
+# A copy of the Vt balance's result with the capture side of the worst FF hold path changed to RVT must stop the stage's
+# timing of its result on hold at FF.
+check-vt-balance-fails: $(OUT)/6_vt.odb
+	@mkdir -p $(OUT)/cases
+	ODB=$(OUT)/6_vt.odb SPEF=$(OUT)/6_vt.spef BAD=$(OUT)/cases/vt_hold_break.odb $(OPENROAD) tests/cases/vt_hold_break.tcl
+	@if VT_VERIFY=ff VT_VERIFY_TAG=out VT_VERIFY_DB=$(OUT)/cases/vt_hold_break.odb VT_SPEF=$(OUT)/6_vt.spef \
+	    $(OPENROAD) flow/vt_balance.tcl > $(OUT)/cases/vt_hold_break.log 2>&1; then \
+	  echo "the Vt balance's timing passed a hold path delayed on its capture side"; exit 1; fi
+	@grep "FLW-0164.*Hold at FF is .* after the Vt balance" $(OUT)/cases/vt_hold_break.log
 
 # A copy with a new net drawn up a reserved M7 track and on to M8 must fail on both.
 check-m7-fails: $(ODB)

@@ -146,6 +146,16 @@ alone loaded, because with two corners in one session the generated clock's late
 
 The next stage repairs timing with SS and FF loaded together.
 
+The balance holds only on the estimates that it was made on, and routing moves branches against
+them. So after the ECO stage the tree is balanced once more on the extraction of the routed tile,
+by threshold voltage alone (``flow/vt_balance.tcl``). A tree cell (buffer or clock gate) whose
+registers are early against their partners on a register path changes from SLVT to LVT, or to
+RVT, whose cells of the same name have the same outline, pins and obstructions, so that no shape
+moves and the extraction stays valid. Both corners are judged at once, a change is kept only if no
+register pair rises above 22 ps nominal at either corner and no clock pin gets a slower edge than
+the slowest one before, and changes that leave setup or hold negative are taken back. The
+divider's clock gate is not changed.
+
 ``rst_n`` is asserted asynchronously and released through a synchronizer for each of ``clk`` and
 ``cfg_clk``. Functional flops use synchronous reset, because the ASAP7 scan flop has no
 asynchronous reset. While a domain is in reset, every ready, valid and credit of its ports is held
@@ -213,7 +223,8 @@ design review), and BIST leaves every macro at zero.
 Timing budget
 -------------
 
-At SS, 0.63 V and 100 C the period is 1111 ps. Flops are LVT and clock buffers SLVT. A scan flop costs
+At SS, 0.63 V and 100 C the period is 1111 ps. Flops are LVT and clock buffers SLVT, less the tree cells that the routed
+balance changes to LVT or RVT (Clock tree). A scan flop costs
 about 100 ps of clock-to-Q and setup with derate (97 ps from the SS Liberty before it).
 
 .. list-table::

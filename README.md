@@ -186,11 +186,14 @@ minutes on 8 threads (flow 1,235 s with function 320 s beside it, early 152 s, p
 `make signoff` builds the tile from the RTL to GDS and the hand-off views (`make views`: LEF
 abstract with the pin table, SPEF, netlist, SDC, SS and FF Liberty, GDS), then runs the sign-off
 command and every own check (`scripts/signoff.sh`). Stages are `make synth floorplan pdn place
-scan tree cts groute fill route eco final gds`, each saving its database in `build/flow-out`;
+scan tree cts groute fill route eco vt final gds`, each saving its database in `build/flow-out`;
 `groute` repairs setup and hold on global routes before detailed routing. A
 stage reruns when the content of its scripts or settings changes. `ROUTE_END_ITER` bounds the
 detailed router's rounds (default 8, the router's own is 64). The ECO stage repairs the extracted
-tile in at most `ECO_ROUNDS` rounds (default 3); `ECO_REPAIR=0` passes it on unrepaired.
+tile in at most `ECO_ROUNDS` rounds (default 3); `ECO_REPAIR=0` passes it on unrepaired. The
+`vt` stage then balances the clock tree on the extraction of the routed tile by changing tree
+cells from SLVT to LVT or RVT, which moves no shape (`flow/vt_balance.sh`, runs/vt_balance.rst);
+`make check-vt-balance-fails` shows its timing of the result stopping on a hold miss.
 The sign-off command and the own checks run side by side (`SIGNOFF_THREADS`, default 11, and
 `CHECK_THREADS`, default 4). Icarus Verilog is needed for the gate-level checks. On this machine the
 third `make signoff` took 1 h 14 min from synthesis through global route and fill (the stopped
