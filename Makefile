@@ -14,6 +14,8 @@ export ROUTE_END_ITER ?= 8
 # the routed database on unrepaired, with its misses reported.
 export ECO_REPAIR ?= 1
 export ECO_ROUNDS ?= 3
+# The Vt balance of the routed clock tree (flow/vt_balance.tcl) keeps what it has reached after VT_TIME_LIMIT seconds.
+export VT_TIME_LIMIT ?= 2400
 export DESIGN_JSON ?= design.json
 export SDC ?= constraints/evt_tile.func.sdc
 export PDN_TCL ?= flow/pdn.tcl
@@ -77,7 +79,7 @@ $(eval $(call stamp,6_groute,flow/common.tcl flow/scan_repair.tcl flow/groute_re
 $(eval $(call stamp,6_fill,flow/common.tcl flow/scan_repair.tcl flow/layer_rc.tcl flow/fill.tcl $(wildcard constraints/*.sdc),$(SDC)))
 $(eval $(call stamp,6_route,flow/common.tcl flow/route.tcl,$(ROUTE_THREADS) $(ROUTE_END_ITER)))
 $(eval $(call stamp,6_eco,flow/common.tcl flow/scan_repair.tcl flow/groute_repair.tcl flow/extract.tcl flow/eco.tcl $(wildcard constraints/*.sdc),$(SDC) $(ROUTE_THREADS) $(ROUTE_END_ITER) $(ECO_REPAIR) $(ECO_ROUNDS)))
-$(eval $(call stamp,6_vt,flow/common.tcl flow/extract.tcl flow/vt_balance.tcl flow/vt_balance.sh $(wildcard constraints/*.sdc),$(SDC)))
+$(eval $(call stamp,6_vt,flow/common.tcl flow/extract.tcl flow/vt_balance.tcl flow/vt_balance.sh $(wildcard constraints/*.sdc),$(SDC) $(VT_TIME_LIMIT)))
 $(eval $(call stamp,6_final,flow/common.tcl flow/final.tcl,))
 $(eval $(call stamp,6_gds,,$(FLOW_HOME)))
 

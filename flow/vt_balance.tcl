@@ -507,6 +507,10 @@ set stuck {}
 set trials 0
 set accepted 0
 set kept {strict 0 relaxed 0}
+# The loop ends once VT_TIME_LIMIT seconds have passed (default 2400), with the steps kept so far. On the third build's
+# tree it had not reached the bound after 70 minutes, while each step still lowered the worst pair a little.
+set time_limit [expr {[info exists ::env(VT_TIME_LIMIT)] ? $::env(VT_TIME_LIMIT) : 2400}]
+set start_time [clock seconds]
 while {1} {
   set worst_index -1
   set worst_skew $bound
@@ -519,6 +523,12 @@ while {1} {
     }
   }
   if {$worst_index < 0} break
+  if {[clock seconds] - $start_time > $time_limit} {
+    utl::warn FLW 166 [format "The Vt balance stops at its time limit of %d s with the worst pair at %.1f ps (%.1f nominal)." \
+                         $time_limit $worst_skew [expr {$worst_skew / $late_derate}]]
+    say [format "Balance: stopped at the time limit, worst pair %.1f ps" $worst_skew]
+    break
+  }
   # The early register is the early one at the corner where the pair is worse.
   set corner [expr {[corner_skew $worst_index 0] >= [corner_skew $worst_index 1] ? 0 : 1}]
   lassign [lindex $pairs $worst_index] a b
