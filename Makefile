@@ -16,6 +16,9 @@ export ECO_REPAIR ?= 1
 export ECO_ROUNDS ?= 3
 # The Vt balance of the routed clock tree (flow/vt_balance.tcl) keeps what it has reached after VT_TIME_LIMIT seconds.
 export VT_TIME_LIMIT ?= 2400
+# VT_BALANCE = 1 runs that balance; by default the stage passes the ECO stage's database on unchanged, since no sign-off
+# run has yet judged a balanced tile (runs/vt_balance.rst).
+export VT_BALANCE ?= 0
 export DESIGN_JSON ?= design.json
 export SDC ?= constraints/evt_tile.func.sdc
 export PDN_TCL ?= flow/pdn.tcl
@@ -79,7 +82,7 @@ $(eval $(call stamp,6_groute,flow/common.tcl flow/scan_repair.tcl flow/groute_re
 $(eval $(call stamp,6_fill,flow/common.tcl flow/scan_repair.tcl flow/layer_rc.tcl flow/fill.tcl $(wildcard constraints/*.sdc),$(SDC)))
 $(eval $(call stamp,6_route,flow/common.tcl flow/route.tcl,$(ROUTE_THREADS) $(ROUTE_END_ITER)))
 $(eval $(call stamp,6_eco,flow/common.tcl flow/scan_repair.tcl flow/groute_repair.tcl flow/extract.tcl flow/eco.tcl $(wildcard constraints/*.sdc),$(SDC) $(ROUTE_THREADS) $(ROUTE_END_ITER) $(ECO_REPAIR) $(ECO_ROUNDS)))
-$(eval $(call stamp,6_vt,flow/common.tcl flow/extract.tcl flow/vt_balance.tcl flow/vt_balance.sh $(wildcard constraints/*.sdc),$(SDC) $(VT_TIME_LIMIT)))
+$(eval $(call stamp,6_vt,flow/common.tcl flow/extract.tcl flow/vt_balance.tcl flow/vt_balance.sh $(wildcard constraints/*.sdc),$(SDC) $(VT_TIME_LIMIT) $(VT_BALANCE)))
 $(eval $(call stamp,6_final,flow/common.tcl flow/final.tcl,))
 $(eval $(call stamp,6_gds,,$(FLOW_HOME)))
 
@@ -137,7 +140,7 @@ $(OUT)/6_eco.odb: $(OUT)/6_eco.inputs $(OUT)/6_route.odb
 # timed one corner a session before and after, and the stage stops if the balance made either worse than zero or than
 # before.
 $(OUT)/6_vt.odb: $(OUT)/6_vt.inputs $(OUT)/6_eco.odb
-	flow/vt_balance.sh 2>&1 | tee $(OUT)/logs/6_vt_stage.log
+	if [ "$(VT_BALANCE)" = 1 ]; then flow/vt_balance.sh 2>&1 | tee $(OUT)/logs/6_vt_stage.log; else cp $(OUT)/6_eco.odb $@; fi
 
 $(OUT)/6_final.odb: $(OUT)/6_final.inputs $(OUT)/6_vt.odb
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(OUT)/logs/6_final.log

@@ -147,8 +147,9 @@ alone loaded, because with two corners in one session the generated clock's late
 The next stage repairs timing with SS and FF loaded together.
 
 The balance holds only on the estimates that it was made on, and routing moves branches against
-them. So after the ECO stage the tree is balanced once more on the extraction of the routed tile,
-by threshold voltage alone (``flow/vt_balance.tcl``). A tree cell (buffer or clock gate) whose
+them. So after the ECO stage the tree can be balanced once more on the extraction of the routed
+tile, by threshold voltage alone (``flow/vt_balance.tcl``, with ``VT_BALANCE=1``; off by default
+until a sign-off run has judged a balanced tile). A tree cell (buffer or clock gate) whose
 registers are early against their partners on a register path changes from SLVT to LVT, or to
 RVT, whose cells of the same name have the same outline, pins and obstructions, so that no shape
 moves and the extraction stays valid. Both corners are judged at once, a change is kept only if no

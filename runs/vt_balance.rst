@@ -22,7 +22,10 @@ The stage
 ---------
 
 ``flow/vt_balance.tcl``, run by ``flow/vt_balance.sh`` as the Makefile's ``vt`` stage between
-``eco`` and ``final`` (``6_vt.odb``, which ``flow/final.tcl`` now reads):
+``eco`` and ``final`` (``6_vt.odb``, which ``flow/final.tcl`` now reads). It runs only with
+``VT_BALANCE=1``; by default the stage copies the ECO stage's database, so that the default flow
+builds what the release flow built, since no sign-off run has judged a balanced tile yet. The
+balance loop ends after ``VT_TIME_LIMIT`` seconds (default 2400) with the steps kept so far.
 
 - The ECO stage's database is extracted in a session of its own (``6_vt.spef``).
 - The register pairs are those of ``scripts/check_clock_tree.tcl``: the launch and capture clock
@@ -96,3 +99,78 @@ tree's patched ``flow/eco.tcl``. A plain read and write of the routed database a
 extraction both gave the 160.8 MB SPEF again, so the difference is not the database's read or the
 thread count. The stage extracts the ECO stage's own output, which the sign-off command's timing
 has agreed with in the third build (+25.6 ps at SS in both).
+
+The release tree
+----------------
+
+The fourth ``make signoff`` (runs/signoff_run4.rst) rebuilt the release flow. Its clone was moved
+to commit 69735b8 after the ECO stage, and ``make vt`` ran there on the ECO stage's database
+(8 threads, the Makefile's default). That first run had no time limit: after 70 minutes, 775 steps
+and 1,446 trials, it was still lowering its worst open pair (25.5 ps derated) and was stopped, so
+it wrote nothing. The time limit was added (a6c85ff) and the stage ran again with
+``VT_TIME_LIMIT=1800``; the balance took the same steps in the same order up to the limit.
+
+.. code-block:: text
+
+   Before, SS: 28472 pairs, worst skew 57.1 ps (54.4 nominal), 4079 above 23.1 ps; latencies 122.5 to 423.5 ps
+   Before, FF: 28472 pairs, worst skew 39.5 ps (37.6 nominal), 910 above 23.1 ps; latencies 76.6 to 271.7 ps
+   Balance: stopped at the time limit, worst pair 26.7 ps
+   Balance: 1062 trials, 686 steps kept (657 strict, 29 relaxed) on 454 cells, 4 pairs left above the bound
+   Hold: 4 changes taken back; worst min slack 4.2 ps
+   After, SS: 28472 pairs, worst skew 54.8 ps (52.2 nominal), 1145 above 23.1 ps; latencies 122.5 to 423.5 ps
+   After, FF: 28472 pairs, worst skew 38.9 ps (37.1 nominal), 110 above 23.1 ps; latencies 76.6 to 271.7 ps
+
+The worst pair the loop tracks leaves out the pairs it found no step for; the 52.2 ps left at SS
+is one of them. The stage's own timing, one corner a session: setup at SS +25.9 ps before and
++26.1 ps after, hold at FF +4.2 ps before and after. 450 cells stayed changed (BUFx16f, BUFx12f,
+BUFx4, BUFx2; 229 of them to RVT).
+
+``scripts/check_clock_tree.tcl`` on the result and the stage's extraction, against the same check
+on the rebuilt release (runs/signoff_run4.rst, hand-off SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release flow
+     - after the Vt balance
+   * - clk register-path skew at SS, setup / hold
+     - 45.2 / 49.2 ps (2,152 / 603 pairs above 25 ps)
+     - 25.4 / 34.5 ps (36 / 47 pairs above 25 ps)
+   * - cfg_clk register-path skew at SS, setup / hold
+     - 52.2 / 5.2 ps
+     - 52.2 / 24.2 ps
+   * - clk register-path skew at FF, setup / hold
+     - not read in this run
+     - 24.0 / 23.9 ps
+   * - cfg_clk register-path skew at FF, setup / hold
+     - not read in this run
+     - 37.1 / 14.1 ps
+   * - clk registers at SS
+     - 343.0 to 403.3 ps
+     - 349.8 to 403.3 ps
+   * - check_clock_tree
+     - FAIL at SS
+     - FAIL at SS and FF
+
+The check still fails. What is left:
+
+- The cfg_clk setup pairs: ``u_cfg/axi_rdata`` registers of cfg_clk at 344 ps capture from clk
+  registers at 396 ps (``u_cfg/cycle_count``). Every tree cell of cfg_clk sits above many other
+  cfg_clk registers, so the balance found no step for these pairs (4 pairs left above the bound).
+- The balance only delays, so the latest registers (403.3 ps) set the ceiling and the insertion
+  delay does not fall. Speeding a late branch would take a larger cell and a new route.
+- 36 setup and 47 hold pairs of clk above 25 ps at SS, the worst 34.5 ps on ingress
+  (``buf_data`` to ``asm_word``), where the loop had not reached when the time limit stopped it.
+
+No sign-off run has judged a balanced tile, so the stage is off by default.
+
+What failed or went unchecked
+-----------------------------
+
+- The clock tree check fails on the release tree after the balance; the budget stays open.
+- No ``make signoff`` has run with ``VT_BALANCE=1``: sign-off's clocks (clock-pin slew at TT, port
+  register spread), slack and electrical checks on a balanced tile are not known.
+- The balance is slow on the release tree: each step near the root re-reads thousands of
+  latencies, and 1,062 trials took 30 minutes.
+- Mixed threshold voltages in the tree were judged at SS and FF only; TT was not timed.

@@ -27,7 +27,10 @@ It ran with `-j 11 --out build/signoff/evt_tile_release` from 07:05 to 07:31 (26
 the lock check comparing the locked limits and the record check holding the run's 20 figures to
 the `runs/signoff.csv` that the build's own sign-off run had just written (committed in 4df10f9).
 Frozen, antenna, rebuilt, levels and faults have nothing to judge on this tile. The tile is
-signed off by the sign-off command. Two of the project's own targets stay open and are listed
+signed off by the sign-off command. A fourth `make signoff` rebuilt the same flow on a clean clone
+of f540d61 under signoff 1.6d and ended `SIGNOFF PASS evt_tile: 27 passed` (lock not applicable in
+a clone outside the project's folder), with setup +25.9 ps at SS and hold +4.2 ps at FF; no
+`--release` run was made on it (runs/signoff_run4.rst). Two of the project's own targets stay open and are listed
 below: the clock skew budget (own check) and the IR hot spots.
 
 ## Targets and results
@@ -116,8 +119,11 @@ Open (signoff/pending lists the first):
   (runs/clock_tree_route.rst). Three more trees moved the trunk to M5 and M6
   (runs/clock_tree_spine.rst): the best read 27.3 ps extracted with clk registers at 239.8 to
   274.8 ps, on a spine width that the kit's width tables do not allow; at the legal width the
-  groute stage's route left the leaves at 270.3 to 291.9 ps. None reached sign-off, and the flow
-  is unchanged.
+  groute stage's route left the leaves at 270.3 to 291.9 ps. None reached sign-off. An eighth attempt balances the routed tree by threshold voltage alone, which needs
+  no new route (`VT_BALANCE=1`, runs/vt_balance.rst): on the rebuilt release tree it took clk to
+  25.4 / 34.5 ps at SS and 24.0 / 23.9 ps at FF, but left cfg_clk setup at 52.2 ps; on the sixth
+  tree's routed database it passed the check. It is off by default until a sign-off run has judged
+  a balanced tile.
 - IR hot spots at the west context macros are not cleared in the build. Gating each register
   file's clocks by its enables clears all six in the estimate (13.55 to 4.81 mV on VDD) and
   passes the bench, but no build has it (runs/ir_hotspots_gating.rst).
@@ -191,9 +197,10 @@ scan tree cts groute fill route eco vt final gds`, each saving its database in `
 stage reruns when the content of its scripts or settings changes. `ROUTE_END_ITER` bounds the
 detailed router's rounds (default 8, the router's own is 64). The ECO stage repairs the extracted
 tile in at most `ECO_ROUNDS` rounds (default 3); `ECO_REPAIR=0` passes it on unrepaired. The
-`vt` stage then balances the clock tree on the extraction of the routed tile by changing tree
-cells from SLVT to LVT or RVT, which moves no shape (`flow/vt_balance.sh`, runs/vt_balance.rst);
-`make check-vt-balance-fails` shows its timing of the result stopping on a hold miss.
+`vt` stage passes the ECO stage's database on; with `VT_BALANCE=1` it balances the clock tree on
+the extraction of the routed tile by changing tree cells from SLVT to LVT or RVT, which moves no
+shape, for at most `VT_TIME_LIMIT` seconds (`flow/vt_balance.sh`, runs/vt_balance.rst), and
+`make check-vt-balance-fails VT_BALANCE=1` shows its timing of the result stopping on a hold miss.
 The sign-off command and the own checks run side by side (`SIGNOFF_THREADS`, default 11, and
 `CHECK_THREADS`, default 4). Icarus Verilog is needed for the gate-level checks. On this machine the
 third `make signoff` took 1 h 14 min from synthesis through global route and fill (the stopped
