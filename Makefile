@@ -16,9 +16,8 @@ export ECO_REPAIR ?= 1
 export ECO_ROUNDS ?= 3
 # The Vt balance of the routed clock tree (flow/vt_balance.tcl) keeps what it has reached after VT_TIME_LIMIT seconds.
 export VT_TIME_LIMIT ?= 2400
-# VT_BALANCE = 1 runs that balance; by default the stage passes the ECO stage's database on unchanged, since no sign-off
-# run has yet judged a balanced tile (runs/vt_balance.rst).
-export VT_BALANCE ?= 0
+# VT_BALANCE = 0 passes the ECO stage's database on unchanged.
+export VT_BALANCE ?= 1
 export DESIGN_JSON ?= design.json
 export SDC ?= constraints/evt_tile.func.sdc
 export PDN_TCL ?= flow/pdn.tcl
@@ -36,7 +35,7 @@ LOGIC_LIBS := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,$(wi
 SYNTH_LIBS := $(patsubst $(LIB_DIR)/%.lib.gz,$(OUT)/lib/%.lib,$(LOGIC_LIBS)) $(OUT)/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 
-.PHONY: synth floorplan pdn place scan tree cts groute fill route eco vt final gds signoff place-gate check-floorplan check-floorplan-fails ci clean FORCE
+.PHONY: synth floorplan pdn place scan tree cts groute fill route eco vt final gds signoff place-gate check-floorplan check-floorplan-fails check-ir-hotspots ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(OUT)/1_synth.v
@@ -291,6 +290,16 @@ check-utilization: $(ODB)
 check-clock-tree: $(ODB)
 	@status=0; for corner in ss ff; do \
 	  CORNER=$$corner ODB=$(ODB) SPEF=$(CHECK_SPEF) $(OPENROAD) scripts/check_clock_tree.tcl || status=1; \
+	done; exit $$status
+
+# Hot spots on sign-off's drop maps at virus power (doc/power.rst, Hot spots), so this check runs after sign-off.
+IR_MAPS ?= build/signoff/evt_tile/ir
+check-ir-hotspots: $(ODB)
+	@mkdir -p $(OUT)/ir_hotspots
+	ODB=$(ODB) LAYOUT=$(OUT)/ir_hotspots/layout.txt $(OPENROAD) scripts/ir_layout_dump.tcl
+	@status=0; for net in VDD VSS; do rail=$$([ $$net = VDD ] && echo 0.7 || echo 0); \
+	  python3 scripts/ir_hotspots.py $(IR_MAPS)/$$net.voltage.csv $(OUT)/ir_hotspots/layout.txt --rail $$rail \
+	    --png $(OUT)/ir_hotspots/$$net.png --table $(OUT)/ir_hotspots/$$net.csv --require-none $$net || status=1; \
 	done; exit $$status
 
 check-vt-mix: $(ODB)

@@ -205,7 +205,8 @@ layout run that shows the fault is gone.
        latest register at 403.1 ps (runs/signoff_run3.rst); three trees have missed the budget
        (runs/clock_tree_gr.rst, runs/clock_tree_levels.rst), four more since
        (runs/clock_tree_route.rst, runs/clock_tree_spine.rst, runs/vt_balance.rst); the Vt
-       balance of the routed tree takes clk to 25.4 / 34.5 ps at SS, cfg_clk stays at 52.2 ps
+       balance of the routed tree, in the flow since the fifth build, takes clk to 24.7 / 34.5 ps
+       at SS, cfg_clk stays at 52.2 ps (runs/signoff_run5.rst)
    * - R28
      - The repair on global routes meets -104 ps on its estimate, which extraction reads as
        -207 ps, and the tree stage reads +4 ps where global routes read -300 ps.

@@ -384,7 +384,11 @@ database::
 A clock cell is any cell that drives a net of type CLOCK, so tree buffers, the macros' leaf buffers
 and clock gates all count. The script stops with exit code 1 on a missing file or on a row or line
 it cannot read, as it did on ``tests/cases/ir_voltage_unparsed.csv`` (a letter in the second
-voltage). The dump stops with an error on a database without supply straps, as it did on the
+voltage). With ``--require-none NET`` it also exits 1 on any hot spot. ``make check-ir-hotspots``
+runs it that way on both rails of sign-off's own maps (``build/signoff/evt_tile/ir``) once the
+sign-off command has written them, so ``make signoff`` judges the hot spots of every build. On the
+fifth build's maps it failed with 7 hot spots on each rail (runs/signoff_run5.rst), and on a copy
+of the VDD map with every voltage set to 0.695 V it passed. The dump stops with an error on a database without supply straps, as it did on the
 floorplan database.
 
 .. list-table:: Definition

@@ -148,14 +148,16 @@ The next stage repairs timing with SS and FF loaded together.
 
 The balance holds only on the estimates that it was made on, and routing moves branches against
 them. So after the ECO stage the tree can be balanced once more on the extraction of the routed
-tile, by threshold voltage alone (``flow/vt_balance.tcl``, with ``VT_BALANCE=1``; off by default
-until a sign-off run has judged a balanced tile). A tree cell (buffer or clock gate) whose
+tile, by threshold voltage alone (``flow/vt_balance.tcl``, the ``vt`` stage; ``VT_BALANCE=0``
+leaves it out). A tree cell (buffer or clock gate) whose
 registers are early against their partners on a register path changes from SLVT to LVT, or to
 RVT, whose cells of the same name have the same outline, pins and obstructions, so that no shape
 moves and the extraction stays valid. Both corners are judged at once, a change is kept only if no
 register pair rises above 22 ps nominal at either corner and no clock pin gets a slower edge than
 the slowest one before, and changes that leave setup or hold negative are taken back. The
-divider's clock gate is not changed.
+divider's clock gate is not changed. The balance can only delay, so it does not lower the
+insertion delay, and a register whose hold margin is small (the head of a scan chain behind an
+input port) limits how far its branch can be delayed.
 
 ``rst_n`` is asserted asynchronously and released through a synchronizer for each of ``clk`` and
 ``cfg_clk``. Functional flops use synchronous reset, because the ASAP7 scan flop has no

@@ -270,3 +270,33 @@ and the DRC count is the router's own.
      - 0
      - 11,632 + 7,303
      - signoff_run3.rst
+   * - fourth ``make signoff``, clean clone, the release flow under signoff 1.6d
+     - f540d61
+     - GDS, views, full sign-off run (every check passes), own checks (clock tree fails)
+     - +25.9 (extracted)
+     - 0.0
+     - +4.2 (FF)
+     - 0 after 1 round
+     - 0
+     - 11,632 + 7,303
+     - signoff_run4.rst
+   * - Vt balance of the fourth build's routed tree, 1800 s
+     - a6c85ff
+     - vt stage on the ECO stage's database, clock tree check
+     - +26.1 (extracted)
+     - 0.0
+     - +4.2 (FF)
+     - 
+     - 
+     - 11,632 + 7,303
+     - vt_balance.rst
+   * - fifth ``make signoff``, the fourth build through the ECO stage, then ``VT_BALANCE=1``
+     - f540d61 to the ECO stage, fc69604 after it
+     - GDS, views, full sign-off run (every check passes), own checks (clock tree and hot spots fail)
+     - +26.1 (extracted)
+     - 0.0
+     - +4.2 (FF)
+     - 0 after 1 round
+     - 0
+     - 11,632 + 7,303
+     - signoff_run5.rst

@@ -22,10 +22,10 @@ The stage
 ---------
 
 ``flow/vt_balance.tcl``, run by ``flow/vt_balance.sh`` as the Makefile's ``vt`` stage between
-``eco`` and ``final`` (``6_vt.odb``, which ``flow/final.tcl`` now reads). It runs only with
-``VT_BALANCE=1``; by default the stage copies the ECO stage's database, so that the default flow
-builds what the release flow built, since no sign-off run has judged a balanced tile yet. The
-balance loop ends after ``VT_TIME_LIMIT`` seconds (default 2400) with the steps kept so far.
+``eco`` and ``final`` (``6_vt.odb``, which ``flow/final.tcl`` now reads). It runs by default
+(``VT_BALANCE=1``) since the fifth ``make signoff`` (below); ``VT_BALANCE=0`` copies the ECO
+stage's database. The balance loop ends after ``VT_TIME_LIMIT`` seconds (default 2400) with the
+steps kept so far.
 
 - The ECO stage's database is extracted in a session of its own (``6_vt.spef``).
 - The register pairs are those of ``scripts/check_clock_tree.tcl``: the launch and capture clock
@@ -163,14 +163,41 @@ The check still fails. What is left:
 - 36 setup and 47 hold pairs of clk above 25 ps at SS, the worst 34.5 ps on ingress
   (``buf_data`` to ``asm_word``), where the loop had not reached when the time limit stopped it.
 
-No sign-off run has judged a balanced tile, so the stage is off by default.
+Sign-off of the balanced tile
+-----------------------------
+
+The fifth ``make signoff`` (runs/signoff_run5.rst) ran the stage with its default limit of 2400 s
+on the same ECO stage's database: 1,298 trials, 487 cells changed after the hold step took back 4,
+and ``SIGNOFF PASS`` with setup +26.1 ps at SS, hold +4.2 ps at FF, clock-pin slew 48.8 ps at TT
+and a port register spread of 26.5 ps. The clock tree check read clk at 24.7 / 34.5 ps at SS and
+24.0 / 23.9 ps at FF, and cfg_clk at 52.2 / 24.2 ps at SS, so clk setup at SS and clk at FF now
+pass. The stage has run by default since.
+
+What limits cfg_clk
+-------------------
+
+The ``u_cfg/axi_rdata`` registers hang below their own clock gate (``u_cfg/_2726_``) and a buffer
+(``clkbuf_0_u_cfg/_1473_``) with four leaf buffers. Every path into them starts at a later register
+(counters of clk at 382 to 396 ps, ``u_cfg/tile_id`` at 364 ps), so they could be delayed by about
+30 ps with no register pair against it. A trace of the loop's first 420 s on the ECO stage's
+database (a copy of the script that prints each pick and trial) showed it doing so: for the pair
+of ``u_cfg/stale_count[25]`` and ``u_cfg/axi_rdata[25]`` (55.2 ps derated) the leaf step failed
+the strict rule by 0.05 ps on a sibling leaf's pair, ``clkbuf_0_u_cfg/_1473_`` went to LVT and
+then to RVT, and the gate to RVT. The hold step of that shortened run took back 2 changes. On the
+full run's result, that buffer is SLVT and the gate LVT again, so the hold step took them back
+there too. In a separate session on the ECO stage's database, with both corners, the worst hold
+path into these registers was ``scan_in[8]`` to ``u_cfg/axi_rdata[5]/SI`` at +4.7 ps; the leaf to
+LVT left it +3.5 ps, the buffer to LVT +3.4 ps and the gate to RVT +1.6 ps, each alone. The
+steps together delay the group by more than that margin, so the input port's hold at the head of
+chain 8 sets the limit. Only a hold buffer on that scan input, a new cell and route, would free it.
 
 What failed or went unchecked
 -----------------------------
 
 - The clock tree check fails on the release tree after the balance; the budget stays open.
-- No ``make signoff`` has run with ``VT_BALANCE=1``: sign-off's clocks (clock-pin slew at TT, port
-  register spread), slack and electrical checks on a balanced tile are not known.
 - The balance is slow on the release tree: each step near the root re-reads thousands of
   latencies, and 1,062 trials took 30 minutes.
-- Mixed threshold voltages in the tree were judged at SS and FF only; TT was not timed.
+- Mixed threshold voltages in the tree were judged at SS and FF by the stage and the clock tree
+  check, and at TT only by the sign-off command.
+- The hold step does not log which changes it takes back; that they were the cfg_clk ones above is
+  read from the changed cells before and after it.

@@ -267,6 +267,7 @@ def main():
     parser.add_argument("--png", type=Path)
     parser.add_argument("--full-scale-mv", type=float, help="drop drawn dark red; default the limit")
     parser.add_argument("--table", type=Path, help="hot spots, clock clusters and macro corners as CSV")
+    parser.add_argument("--require-none", metavar="NET", help="exit 1 when the map of NET has a hot spot")
     args = parser.parse_args()
 
     points, names = read_voltages(args.voltages, args.rail)
@@ -325,6 +326,12 @@ def main():
     if args.png:
         full_scale = args.full_scale_mv / 1e3 if args.full_scale_mv else limit
         draw(args.png, points, names, layout, spots, clusters, full_scale)
+    if args.require_none:
+        if spots:
+            print(f"FAIL ir_hotspots: {len(spots)} hot spots on {args.require_none}, the worst {mv(spots[0]['drop'])} "
+                  f"at ({spots[0]['x']:.1f}, {spots[0]['y']:.1f})")
+            sys.exit(1)
+        print(f"PASS ir_hotspots: no hot spot on {args.require_none}")
 
 
 if __name__ == "__main__":

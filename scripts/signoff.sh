@@ -49,6 +49,9 @@ else
 fi
 verdict=$(tail -n 1 "$log_dir/signoff.log")
 
+# The hot spots are read from sign-off's own drop maps.
+step check-ir-hotspots make -s check-ir-hotspots NUM_THREADS="$check_threads"
+
 echo
 printf '%s\n' "${results[@]}"
 echo "sign-off: $verdict"

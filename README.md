@@ -26,32 +26,39 @@ the rest at commit d976481, and the sign-off configuration and open list of comm
 It ran with `-j 11 --out build/signoff/evt_tile_release` from 07:05 to 07:31 (26 min), with
 the lock check comparing the locked limits and the record check holding the run's 20 figures to
 the `runs/signoff.csv` that the build's own sign-off run had just written (committed in 4df10f9).
-Frozen, antenna, rebuilt, levels and faults have nothing to judge on this tile. The tile is
-signed off by the sign-off command. A fourth `make signoff` rebuilt the same flow on a clean clone
-of f540d61 under signoff 1.6d and ended `SIGNOFF PASS evt_tile: 27 passed` (lock not applicable in
-a clone outside the project's folder), with setup +25.9 ps at SS and hold +4.2 ps at FF; no
-`--release` run was made on it (runs/signoff_run4.rst). Two of the project's own targets stay open and are listed
-below: the clock skew budget (own check) and the IR hot spots.
+Frozen, antenna, rebuilt, levels and faults have nothing to judge on this tile. A fourth `make
+signoff` rebuilt the same flow on a clean clone of f540d61 under signoff 1.6d and ended `SIGNOFF
+PASS evt_tile: 27 passed` (lock not applicable in a clone outside the project's folder), with
+setup +25.9 ps at SS and hold +4.2 ps at FF (runs/signoff_run4.rst). The fifth added the Vt
+balance of the clock tree to that build, from its ECO stage on, and ended `SIGNOFF PASS evt_tile:
+27 passed` with setup +26.1 ps and hold +4.2 ps (runs/signoff_run5.rst); the balance has been in
+the default flow since. No `--release` run was made on either.
+
+The sign-off command passes, but two of the project's own checks fail on every build: the clock
+tree check (register-path skew against the 25 ps budget) and the IR hot spot check. Both stand in
+`signoff/pending`, so the design is not signed off.
 
 ## Targets and results
 
-The RTL is frozen at commit 90e8416 (see Status). Figures come from the release build and its
-sign-off runs (runs/signoff_run3.rst), with `signoff run` timing every mode with extracted
-parasitics. Earlier rows name their run. Run records are in `runs/`.
+The RTL is frozen at commit 90e8416 (see Status). Figures come from the fifth `make signoff`
+build and its sign-off run (runs/signoff_run5.rst), which is the fourth build's flow (commit
+f540d61) through the ECO stage and commit fc69604 with `VT_BALANCE=1` after it, with `signoff run`
+timing every mode with extracted parasitics. Rows that name another run come from it. Run records
+are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack, routed, every mode | >= 0 at SS | +25.6 ps at SS (func and bist), +836.6 ps in shift (sign-off) | runs/signoff_run3.rst |
-| hold slack, routed, every mode | >= 0 at FF | +4.2 ps at FF in every mode (sign-off) | runs/signoff_run3.rst |
+| setup slack, routed, every mode | >= 0 at SS | +26.1 ps at SS (func and bist), +911.8 ps in shift (sign-off) | runs/signoff_run5.rst |
+| hold slack, routed, every mode | >= 0 at FF | +4.2 ps at FF in every mode (sign-off) | runs/signoff_run5.rst |
 | setup / hold on global routes, after repair | >= 0 | +30.0 ps at SS / +15.0 ps at FF after two passes (flow estimate) | runs/signoff_run3.rst |
 | global route overflow | 0 | 0 after 1 extra round, 723,501 um | runs/signoff_run3.rst |
-| detailed route violations | 0 | 0 after 8 rounds, 600,099 um of wire | runs/signoff_run3.rst |
-| DRC and LVS | clean | clean: 258 rules, 0 shorts, 0 opens, no shape missing from the GDS (sign-off) | runs/signoff_run3.rst |
-| slew and capacitance | within Liberty and SDC | 0 misses in every mode and corner; worst 0.296 ns against 0.32 ns, 19.08 fF against 23.04 fF (sign-off) | runs/signoff_run3.rst |
-| clock-pin slew at TT | <= 60 ps | 48.7 ps (sign-off) | runs/signoff_run3.rst |
-| port registers of clk, spread | <= 55.6 ps | 30.4 ps at SS (sign-off) | runs/signoff_run3.rst |
-| clock skew on register paths | 25 ps (budget) | open: 45.2 ps setup, 48.9 ps hold at SS; 29.6 / 31.9 ps at FF (own check, extracted) | runs/signoff_run3.rst |
-| clock insertion delay | well under a quarter of the period (278 ps) | open: clk registers 342.9 to 403.1 ps at SS | runs/signoff_run3.rst |
+| detailed route violations | 0 | 0 after 8 rounds, 600,081 um of wire | runs/signoff_run4.rst |
+| DRC and LVS | clean | clean: 258 rules, 0 shorts, 0 opens, no shape missing from the GDS (sign-off) | runs/signoff_run5.rst |
+| slew and capacitance | within Liberty and SDC | 0 misses in every mode and corner; worst 0.302 ns against 0.32 ns, 19.08 fF against 23.04 fF (sign-off) | runs/signoff_run5.rst |
+| clock-pin slew at TT | <= 60 ps | 48.8 ps (sign-off) | runs/signoff_run5.rst |
+| port registers of clk, spread | <= 55.6 ps | 26.5 ps at SS (sign-off) | runs/signoff_run5.rst |
+| clock skew on register paths | 25 ps (budget) | open: clk 24.7 ps setup, 34.5 ps hold at SS and 24.0 / 23.9 ps at FF; cfg_clk 52.2 ps setup at SS, 37.1 ps at FF (own check, extracted) | runs/signoff_run5.rst |
+| clock insertion delay | well under a quarter of the period (278 ps) | open: clk registers 350.6 to 403.3 ps at SS | runs/signoff_run5.rst |
 | placed setup slack at SS | >= -55 ps (trial gate) | -3.8 ps | runs/signoff_run3.rst |
 | instructions per cycle per lane | >= 0.9411 | 0.9412 (FIGURE ipc 1.8824, FIGURE lanes 2) | testbench `+test=throughput` |
 | virus instructions per cycle per lane | >= 0.94 | 0.9582 | sign-off, runs/signoff_run3.rst |
@@ -60,12 +67,12 @@ parasitics. Earlier rows name their run. Run records are in `runs/`.
 | placed instances | about 71,500 synthesized and 82,000 placed at two lanes (corrected planned size, see below) | 86,745 standard cells and 14 macros routed, taps, fill and decap aside (65,785 in sign-off's count, buffers and ties aside) | runs/signoff_run3.rst |
 | utilization | 53% at the floorplan; the own check's ceiling is 60% routed, the placement density | 58.7% routed (own check) | runs/signoff_run3.rst |
 | outline | 1.25:1, wide in x, fixed at freeze; die area 33,600 to 33,826 um2 | die 205.038 x 164.030 um (33,632 um2), core 200.718 x 160.650 um | runs/signoff_run3.rst |
-| SLVT share of cells | <= 32% | passes (own check) | runs/signoff_run3.rst |
+| SLVT share of cells | <= 32% | 19.9% of 86,745 cells (own check) | runs/signoff_run5.rst |
 | scan chains | 12, balanced | 12 of 913 to 914 flops, ordered by clock leaf, flush passes on the routed netlist | runs/signoff_run3.rst |
-| power at virus load | | 108.1 mW at TT (sign-off, macros estimated) | runs/signoff_run3.rst |
-| static IR drop at virus power | <= 2.4% per rail | 1.91% VDD, 1.88% VSS at `g_ctx[0]` (sign-off) | runs/signoff_run3.rst |
-| IR hot spots | cleared | open: six at the west context macros; gating the register files' clocks clears all six in the estimate, as a patch not yet built | runs/ir_hotspots.rst, runs/ir_hotspots_gating.rst |
-| memory macros | 14 | 14, BIST passes through the TAP on the routed netlist, zero-delay and with SDF at SS and FF | runs/signoff_run3.rst |
+| power at virus load | | 108.0 mW at TT (sign-off, macros estimated) | runs/signoff_run5.rst |
+| static IR drop at virus power | <= 2.4% per rail | 1.91% VDD, 1.88% VSS at `g_ctx[0]` (sign-off) | runs/signoff_run5.rst |
+| IR hot spots | cleared | open: 7 on each rail at the context macros `g_ctx[0]` to `g_ctx[4]` on sign-off's maps (own check) | runs/signoff_run5.rst, runs/ir_hotspots.rst |
+| memory macros | 14 | 14, BIST passes through the TAP on the routed netlist, zero-delay and with SDF at SS and FF | runs/signoff_run5.rst |
 
 The macro timing views are typical only, so every slack above is an estimate, as are the power
 and IR drop figures of the macros.
@@ -91,7 +98,9 @@ The third `make signoff` (runs/signoff_run3.rst) routed the tile clean in 8 roun
 min, and its extraction met setup, hold, slew and capacitance without an ECO round. Its sign-off
 run passed every check that applies, electrical included, and failed only on the pending row of
 electrical, which the build no longer needed and which was then taken out. The release run on
-the same build then ended SIGNOFF PASS (section Release 1.0).
+the same build then ended SIGNOFF PASS (section Release 1.0). The fourth and fifth builds
+(runs/signoff_run4.rst, runs/signoff_run5.rst) gave the same verdict under signoff 1.6d, the
+fifth on the Vt-balanced tree.
 
 Closed:
 
@@ -106,27 +115,30 @@ Closed:
   mix, the M7 reservation, the scan flush through all 12 chains, unknown control outputs after
   reset, memory BIST through the TAP, the abstract against the database, the timing models
   against flat timing, and memory BIST with SDF at SS and FF pass. Each own check was seen to
-  fail on a bad input.
+  fail on a bad input. The clock tree and IR hot spot checks fail (Open).
 - The hand-off views are built by `make views`: LEF abstract with the pin table, SPEF, netlist,
   SDC, SS and FF Liberty written one corner a session, and GDS.
 
 Open (signoff/pending lists the first):
 
-- Clock skew on register paths is 45.2 ps at SS against the 25 ps budget, and the latest clk
-  register arrives at 403.1 ps, above a quarter of the period. Three trees have missed the
-  budget (signoff/pending, row clock_skew). A fourth tree cut the insertion delay to 299.3 ps
-  but read 44.3 ps of skew extracted and failed sign-off; it stays a patch
-  (runs/clock_tree_route.rst). Three more trees moved the trunk to M5 and M6
-  (runs/clock_tree_spine.rst): the best read 27.3 ps extracted with clk registers at 239.8 to
-  274.8 ps, on a spine width that the kit's width tables do not allow; at the legal width the
-  groute stage's route left the leaves at 270.3 to 291.9 ps. None reached sign-off. An eighth attempt balances the routed tree by threshold voltage alone, which needs
-  no new route (`VT_BALANCE=1`, runs/vt_balance.rst): on the rebuilt release tree it took clk to
-  25.4 / 34.5 ps at SS and 24.0 / 23.9 ps at FF, but left cfg_clk setup at 52.2 ps; on the sixth
-  tree's routed database it passed the check. It is off by default until a sign-off run has judged
-  a balanced tile.
-- IR hot spots at the west context macros are not cleared in the build. Gating each register
-  file's clocks by its enables clears all six in the estimate (13.55 to 4.81 mV on VDD) and
-  passes the bench, but no build has it (runs/ir_hotspots_gating.rst).
+- Clock skew on register paths (`check-clock-tree`, row clock_skew). On the fifth build clk reads
+  24.7 ps setup and 34.5 ps hold skew at SS and passes at FF, and cfg_clk reads 52.2 ps setup
+  skew at SS, against the 25 ps budget. The latest clk register arrives at 403.3 ps, above a
+  quarter of the period. Eight attempts are recorded: three trees up to the third build
+  (runs/clock_tree.rst, runs/clock_tree_levels.rst), a tree balanced on global routes that cut
+  the insertion delay to 299.3 ps but read 44.3 ps extracted (runs/clock_tree_route.rst), three
+  spine trees on M5 and M6, the best 27.3 ps extracted at a width the kit's tables do not allow
+  (runs/clock_tree_spine.rst), and the Vt balance of the routed tree, which moves no shape and
+  runs by default since the fifth build (runs/vt_balance.rst). The balance only delays, and the
+  hold margin at the head of scan chain 8 (+4.7 ps at FF) stops it from delaying the cfg_clk
+  `axi_rdata` registers far enough.
+- IR hot spots (`check-ir-hotspots`, row ir_hotspots). Sign-off's drop maps of the fifth build
+  show 7 on each rail, all at the context macros `g_ctx[0]` to `g_ctx[4]`, the worst 13.38 mV
+  (1.91%), within the 2.4% drop limit. Added M5 straps and M7 landings over the register files
+  cleared one of six in the estimate (runs/ir_hotspots.rst). Gating each register file's clocks
+  by its enables clears all of them in the estimate and passes the bench, but it is an RTL change
+  that no build has, and it lowers power only at the testbench's activity, not at the
+  specification's virus (runs/ir_hotspots_gating.rst).
 
 Known weaknesses:
 
@@ -197,10 +209,12 @@ scan tree cts groute fill route eco vt final gds`, each saving its database in `
 stage reruns when the content of its scripts or settings changes. `ROUTE_END_ITER` bounds the
 detailed router's rounds (default 8, the router's own is 64). The ECO stage repairs the extracted
 tile in at most `ECO_ROUNDS` rounds (default 3); `ECO_REPAIR=0` passes it on unrepaired. The
-`vt` stage passes the ECO stage's database on; with `VT_BALANCE=1` it balances the clock tree on
-the extraction of the routed tile by changing tree cells from SLVT to LVT or RVT, which moves no
-shape, for at most `VT_TIME_LIMIT` seconds (`flow/vt_balance.sh`, runs/vt_balance.rst), and
-`make check-vt-balance-fails VT_BALANCE=1` shows its timing of the result stopping on a hold miss.
+`vt` stage balances the clock tree on the extraction of the routed tile by changing tree cells
+from SLVT to LVT or RVT, which moves no shape, for at most `VT_TIME_LIMIT` seconds (default 2400;
+`flow/vt_balance.sh`, runs/vt_balance.rst); `VT_BALANCE=0` passes the ECO stage's database on
+instead, and `make check-vt-balance-fails` shows the stage's timing of its result stopping on a
+hold miss. `make check-ir-hotspots` reads sign-off's drop maps after the sign-off command and fails
+on any hot spot (doc/power.rst, Hot spots).
 The sign-off command and the own checks run side by side (`SIGNOFF_THREADS`, default 11, and
 `CHECK_THREADS`, default 4). Icarus Verilog is needed for the gate-level checks. On this machine the
 third `make signoff` took 1 h 14 min from synthesis through global route and fill (the stopped
