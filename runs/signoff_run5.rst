@@ -102,7 +102,22 @@ Figures
      - 343.0 to 403.3 ps
      - 350.6 to 403.3 ps
 
-The sign-off figures are written to ``runs/signoff.csv`` by this run (``--record``). Macro
+The tile holds 86,745 standard cells and 14 macros, taps, fill and decap aside, as the fourth
+build did, since the balance only changes masters. The virus run gave 0.9582 instructions per
+cycle and lane and the throughput run 1.8824 at two lanes (sign-off's bench figures). The worst
+paths read by sign-off were:
+
+.. code-block:: text
+
+   setup/func/SS   0.026142 ns, g_lane[1].u_lane/dm_addr[6]$_DFF_P_/QN to g_lane[0].u_lane/_17198_/ENA
+   hold/func/FF    0.004173 ns, u_ingress/in_data[300]$_DFF_P_/QN to u_ingress/buf_data[1196]$_DFF_P_/D
+   hold/func/SS    0.023137 ns, u_ingress/in_data[104]$_DFF_P_/QN to u_ingress/buf_data[232]$_DFF_P_/D
+   setup/shift/SS  0.9118 ns, u_mbist/done$_SDFFE_PN0P_/QN to u_tap/u_status_sync/stage1[16]$_DFF_P_/D
+   drop/VDD        1.9116 % (at most 2.4), 13.4 mV at u_context_store/g_ctx[0].u_ram/u_macro (12.496, 125.508)
+
+The routed layout is the fourth build's, since no shape moved (runs/layout_route.png shows the
+third build, whose flow is the same). The sign-off figures are written to ``runs/signoff.csv`` by
+this run (``--record``). Macro
 timing and power rest on typical-only views, so the slack, power and drop figures are estimates.
 
 Own checks

@@ -220,7 +220,10 @@ The sign-off command and the own checks run side by side (`SIGNOFF_THREADS`, def
 third `make signoff` took 1 h 14 min from synthesis through global route and fill (the stopped
 first global route aside), 1 h 44 min in detailed routing (12 threads, 32.6 GB at its peak),
 15 minutes from the ECO stage through the views, and 37 minutes in the sign-off command, which
-writes `runs/signoff.csv` (`--record`); the first took 5 h 34 min.
+writes `runs/signoff.csv` (`--record`); the first took 5 h 34 min. The `vt` stage adds 49 minutes
+(fifth build). Every later make call on a build must use the build's settings: the own checks
+depend on the final database, so a check run with another `VT_BALANCE` sends make back through
+the stamps and builds the `vt` stage and everything after it again (runs/signoff_run5.rst).
 The own checks also compare the abstract with the database (`check-abstract`), the timing models
 with flat timing (`check-boundary`) and run memory BIST with back-annotated delays at SS and FF
 (`check-bist-sdf CORNER=ss|ff`); each has a `-fails` target that shows it failing on bad input.
