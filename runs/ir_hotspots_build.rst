@@ -59,6 +59,18 @@ the fourth build (runs/signoff_run4.rst), whose stamps matched, so make began at
      - M7 resource and usage
      - 405,680, 0.51%
      - 402,192, 0.60%
+   * - route
+     - violations by round (12 threads)
+     - 29,826 in the first, 0 after the eighth
+     - 28,868, 5,175, 4,180, 160, 9, 3, 3, 0
+   * - route
+     - wall time, wire length
+     - 1 h 52 min, 600,081 um
+     - 1 h 28 min, 599,185 um
+   * - route
+     - wire on M5 / M7
+     - 57,899 / 1,314 um
+     - 56,657 / 1,415 um
 
 The straps take 1.3% of the M5 resource and the landings 0.9% of M7, over the context row, and
 global routing met them with the same single extra round and no overflow. The placer reads the
@@ -68,7 +80,13 @@ placed slack are that difference rather than a gain of the grid.
 Status
 ------
 
-Detailed routing of this build had not ended when this record was written. Nothing after global
-routing is judged here: detailed routing, extraction, sign-off's IR check on the changed grid and
+Detailed routing ended clean in as many rounds as the fourth build's, and in less time. The ECO
+stage had not ended when this record was written: its extraction read hold at -2.5 ps, so it ran a
+repair round (one scan-input delay cell and 2 hold buffers). Its incremental route met DRT-1231
+on ``u_ingress/buf_data[1462]/SE`` and then on ``u_fetch/tag[55][0]/SE``, each on a net that the
+round did not touch, and ``flow/eco.tcl`` took each net's wires out and routed again. Each
+attempt routes the whole tile from the first round, about 15 minutes at 36 GB, and the third is
+the last that the stage allows. Nothing
+after detailed routing is judged here: the ECO stage, sign-off's IR check on the changed grid and
 the hot spot check on sign-off's maps. The flow keeps the current grid until a build with the
 change has passed sign-off.
