@@ -300,3 +300,13 @@ and the DRC count is the router's own.
      - 0
      - 11,632 + 7,303
      - signoff_run5.rst
+   * - sixth ``make signoff``, grid change over the register files, from the power grid on
+     - fc69604 with the grid change to the ECO stage, d0258f9 after it
+     - GDS, views, full sign-off run (every check passes), own checks (clock tree and hot spots fail); ECO round failed to route, round 0 kept
+     - +37.1 (extracted)
+     - 0.0
+     - +4.3 (FF)
+     - 0 after 1 round
+     - 0
+     - 11,560 + 7,303
+     - ir_hotspots_build.rst

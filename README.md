@@ -32,7 +32,10 @@ PASS evt_tile: 27 passed` (lock not applicable in a clone outside the project's 
 setup +25.9 ps at SS and hold +4.2 ps at FF (runs/signoff_run4.rst). The fifth added the Vt
 balance of the clock tree to that build, from its ECO stage on, and ended `SIGNOFF PASS evt_tile:
 27 passed` with setup +26.1 ps and hold +4.2 ps (runs/signoff_run5.rst); the balance has been in
-the default flow since. No `--release` run was made on either.
+the default flow since. The sixth rebuilt the tile from the power grid on with added M5 straps
+and M7 landings over the register files, and ended `SIGNOFF PASS evt_tile: 27 passed` with setup
++37.1 ps, hold +4.3 ps and 1.73% of drop (runs/ir_hotspots_build.rst); that grid is in the flow
+since. No `--release` run was made on the fourth, fifth or sixth build.
 
 The sign-off command passes, but two of the project's own checks fail on every build: the clock
 tree check (register-path skew against the 25 ps budget) and the IR hot spot check. Both stand in
@@ -40,39 +43,40 @@ tree check (register-path skew against the 25 ps budget) and the IR hot spot che
 
 ## Targets and results
 
-The RTL is frozen at commit 90e8416 (see Status). Figures come from the fifth `make signoff`
-build and its sign-off run (runs/signoff_run5.rst), which is the fourth build's flow (commit
-f540d61) through the ECO stage and commit fc69604 with `VT_BALANCE=1` after it, with `signoff run`
-timing every mode with extracted parasitics. Rows that name another run come from it. Run records
-are in `runs/`.
+The RTL is frozen at commit 90e8416 (see Status). Figures come from the sixth `make signoff`
+build and its sign-off run (runs/ir_hotspots_build.rst): synthesis and floorplan of the fourth
+build (commit f540d61), the grid change from the power grid to the ECO stage at commit fc69604,
+and commit d0258f9 after it, which is the content of `flow/` at the commit that records it. `signoff
+run` times every mode with extracted parasitics. Rows that name another run come from it. Run
+records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack, routed, every mode | >= 0 at SS | +26.1 ps at SS (func and bist), +911.8 ps in shift (sign-off) | runs/signoff_run5.rst |
-| hold slack, routed, every mode | >= 0 at FF | +4.2 ps at FF in every mode (sign-off) | runs/signoff_run5.rst |
-| setup / hold on global routes, after repair | >= 0 | +30.0 ps at SS / +15.0 ps at FF after two passes (flow estimate) | runs/signoff_run3.rst |
-| global route overflow | 0 | 0 after 1 extra round, 723,501 um | runs/signoff_run3.rst |
-| detailed route violations | 0 | 0 after 8 rounds, 600,081 um of wire | runs/signoff_run4.rst |
-| DRC and LVS | clean | clean: 258 rules, 0 shorts, 0 opens, no shape missing from the GDS (sign-off) | runs/signoff_run5.rst |
-| slew and capacitance | within Liberty and SDC | 0 misses in every mode and corner; worst 0.302 ns against 0.32 ns, 19.08 fF against 23.04 fF (sign-off) | runs/signoff_run5.rst |
-| clock-pin slew at TT | <= 60 ps | 48.8 ps (sign-off) | runs/signoff_run5.rst |
-| port registers of clk, spread | <= 55.6 ps | 26.5 ps at SS (sign-off) | runs/signoff_run5.rst |
-| clock skew on register paths | 25 ps (budget) | open: clk 24.7 ps setup, 34.5 ps hold at SS and 24.0 / 23.9 ps at FF; cfg_clk 52.2 ps setup at SS, 37.1 ps at FF (own check, extracted) | runs/signoff_run5.rst |
-| clock insertion delay | well under a quarter of the period (278 ps) | open: clk registers 350.6 to 403.3 ps at SS | runs/signoff_run5.rst |
-| placed setup slack at SS | >= -55 ps (trial gate) | -3.8 ps | runs/signoff_run3.rst |
+| setup slack, routed, every mode | >= 0 at SS | +37.1 ps at SS (func and bist), +927.4 ps in shift (sign-off) | runs/ir_hotspots_build.rst |
+| hold slack, routed, every mode | >= 0 at FF | +4.3 ps at FF in every mode (sign-off) | runs/ir_hotspots_build.rst |
+| setup / hold on global routes, after repair | >= 0 | +30.0 ps at SS / +15.0 ps at FF (flow estimate) | runs/ir_hotspots_build.rst |
+| global route overflow | 0 | 0 after 1 extra round, 723,050 um | runs/ir_hotspots_build.rst |
+| detailed route violations | 0 | 0 after 8 rounds, 599,185 um of wire | runs/ir_hotspots_build.rst |
+| DRC and LVS | clean | clean: 258 rules, 0 shorts, 0 opens, no shape missing from the GDS (sign-off) | runs/ir_hotspots_build.rst |
+| slew and capacitance | within Liberty and SDC | 0 misses in every mode and corner; worst 0.300 ns against 0.32 ns, 17.09 fF against 23.04 fF at SS (sign-off) | runs/ir_hotspots_build.rst |
+| clock-pin slew at TT | <= 60 ps | 58.6 ps (sign-off) | runs/ir_hotspots_build.rst |
+| port registers of clk, spread | <= 55.6 ps | 19.2 ps at SS (sign-off) | runs/ir_hotspots_build.rst |
+| clock skew on register paths | 25 ps (budget) | open: clk 22.3 ps setup, 29.6 ps hold at SS and 17.4 / 21.4 ps at FF; cfg_clk 42.9 ps setup at SS, 30.0 ps at FF (own check, extracted) | runs/ir_hotspots_build.rst |
+| clock insertion delay | well under a quarter of the period (278 ps) | open: clk registers 339.9 to 385.8 ps at SS | runs/ir_hotspots_build.rst |
+| placed setup slack at SS | >= -55 ps (trial gate) | +17.4 ps | runs/ir_hotspots_build.rst |
 | instructions per cycle per lane | >= 0.9411 | 0.9412 (FIGURE ipc 1.8824, FIGURE lanes 2) | testbench `+test=throughput` |
 | virus instructions per cycle per lane | >= 0.94 | 0.9582 | sign-off, runs/signoff_run3.rst |
 | queue head to first issue | <= 6 cycles | 5 | testbench `+test=latency` |
 | coverage, lines and branches | >= 90% | 100% and 100%, with 3 exclusions | runs/coverage.rst |
 | placed instances | about 71,500 synthesized and 82,000 placed at two lanes (corrected planned size, see below) | 86,745 standard cells and 14 macros routed, taps, fill and decap aside (65,785 in sign-off's count, buffers and ties aside) | runs/signoff_run3.rst |
-| utilization | 53% at the floorplan; the own check's ceiling is 60% routed, the placement density | 58.7% routed (own check) | runs/signoff_run3.rst |
+| utilization | 53% at the floorplan; the own check's ceiling is 60% routed, the placement density | 58.5% routed (own check) | runs/ir_hotspots_build.rst |
 | outline | 1.25:1, wide in x, fixed at freeze; die area 33,600 to 33,826 um2 | die 205.038 x 164.030 um (33,632 um2), core 200.718 x 160.650 um | runs/signoff_run3.rst |
-| SLVT share of cells | <= 32% | 19.9% of 86,745 cells (own check) | runs/signoff_run5.rst |
+| SLVT share of cells | <= 32% | 20.1% of 86,028 cells (own check) | runs/ir_hotspots_build.rst |
 | scan chains | 12, balanced | 12 of 913 to 914 flops, ordered by clock leaf, flush passes on the routed netlist | runs/signoff_run3.rst |
-| power at virus load | | 108.0 mW at TT (sign-off, macros estimated) | runs/signoff_run5.rst |
-| static IR drop at virus power | <= 2.4% per rail | 1.91% VDD, 1.88% VSS at `g_ctx[0]` (sign-off) | runs/signoff_run5.rst |
-| IR hot spots | cleared | open: 7 on each rail at the context macros `g_ctx[0]` to `g_ctx[4]` on sign-off's maps (own check) | runs/signoff_run5.rst, runs/ir_hotspots.rst |
-| memory macros | 14 | 14, BIST passes through the TAP on the routed netlist, zero-delay and with SDF at SS and FF | runs/signoff_run5.rst |
+| power at virus load | | 107.7 mW at TT (sign-off, macros estimated) | runs/ir_hotspots_build.rst |
+| static IR drop at virus power | <= 2.4% per rail | 1.73% VDD, 1.72% VSS at `g_ctx[0]` (sign-off) | runs/ir_hotspots_build.rst |
+| IR hot spots | cleared | open: 6 on each rail at the west context macros on sign-off's maps, 7 before the grid change (own check) | runs/ir_hotspots_build.rst |
+| memory macros | 14 | 14, BIST passes through the TAP on the routed netlist, zero-delay and with SDF at SS and FF | runs/ir_hotspots_build.rst |
 
 The macro timing views are typical only, so every slack above is an estimate, as are the power
 and IR drop figures of the macros.
@@ -98,9 +102,10 @@ The third `make signoff` (runs/signoff_run3.rst) routed the tile clean in 8 roun
 min, and its extraction met setup, hold, slew and capacitance without an ECO round. Its sign-off
 run passed every check that applies, electrical included, and failed only on the pending row of
 electrical, which the build no longer needed and which was then taken out. The release run on
-the same build then ended SIGNOFF PASS (section Release 1.0). The fourth and fifth builds
-(runs/signoff_run4.rst, runs/signoff_run5.rst) gave the same verdict under signoff 1.6d, the
-fifth on the Vt-balanced tree.
+the same build then ended SIGNOFF PASS (section Release 1.0). The fourth, fifth and sixth
+builds (runs/signoff_run4.rst, runs/signoff_run5.rst, runs/ir_hotspots_build.rst) gave the same
+verdict under signoff 1.6d, the fifth on the Vt-balanced tree and the sixth with the changed grid
+as well.
 
 Closed:
 
@@ -121,9 +126,9 @@ Closed:
 
 Open (signoff/pending lists the first):
 
-- Clock skew on register paths (`check-clock-tree`, row clock_skew). On the fifth build clk reads
-  24.7 ps setup and 34.5 ps hold skew at SS and passes at FF, and cfg_clk reads 52.2 ps setup
-  skew at SS, against the 25 ps budget. The latest clk register arrives at 403.3 ps, above a
+- Clock skew on register paths (`check-clock-tree`, row clock_skew). On the sixth build clk reads
+  22.3 ps setup and 29.6 ps hold skew at SS and passes at FF, and cfg_clk reads 42.9 ps setup
+  skew at SS, against the 25 ps budget. The latest clk register arrives at 385.8 ps, above a
   quarter of the period. Eight attempts are recorded: three trees up to the third build
   (runs/clock_tree.rst, runs/clock_tree_levels.rst), a tree balanced on global routes that cut
   the insertion delay to 299.3 ps but read 44.3 ps extracted (runs/clock_tree_route.rst), three
@@ -132,10 +137,10 @@ Open (signoff/pending lists the first):
   runs by default since the fifth build (runs/vt_balance.rst). The balance only delays, and the
   hold margin at the head of scan chain 8 (+4.7 ps at FF) stops it from delaying the cfg_clk
   `axi_rdata` registers far enough.
-- IR hot spots (`check-ir-hotspots`, row ir_hotspots). Sign-off's drop maps of the fifth build
-  show 7 on each rail, all at the context macros `g_ctx[0]` to `g_ctx[4]`, the worst 13.38 mV
-  (1.91%), within the 2.4% drop limit. Added M5 straps and M7 landings over the register files
-  cleared one of six in the estimate (runs/ir_hotspots.rst). Gating each register file's clocks
+- IR hot spots (`check-ir-hotspots`, row ir_hotspots). Sign-off's drop maps of the sixth build
+  show 6 on each rail, all at the west context macros, the worst 12.11 mV (1.73%), within the
+  2.4% drop limit. The M5 straps and M7 landings over the register files that this build added
+  cleared one on each rail and lowered the drop by 1.3 mV (runs/ir_hotspots_build.rst). Gating each register file's clocks
   by its enables clears all of them in the estimate and passes the bench, but it is an RTL change
   that no build has, and it lowers power only at the testbench's activity, not at the
   specification's virus (runs/ir_hotspots_gating.rst).
