@@ -84,6 +84,13 @@ script after ``pdngen``. The stubs use 1 track in 30 at each M6 strap and never 
 The V6 and V7 cuts stand 78 nm apart because pdngen's own 34 nm breaks the deck's 45 nm
 (V6.S.1-2-3).
 
+Over each register file (``fakeregfile_128x64``), which loads its area about five times as densely
+as the lane band at virus power, the script adds a second M5 strap of each net midway between the
+core straps (63 in all), with V4 on every supply bar and V5 on every M6 strap of its net, and
+places the M7 stubs on one free track in 6 (0.384 um) instead of 30, still off the reserved
+tracks (12,796 stubs in all, against 9,167). On sign-off's maps this lowered the worst drop from
+1.91% to 1.73% and cleared one hot spot on each rail (runs/ir_hotspots_build.rst).
+
 Sizing
 ------
 
