@@ -57,30 +57,47 @@ proc read_extraction {spef} {
   est::set_parasitics_src placement
 }
 
-proc electrical_violations {} {
-  set count 0
-  foreach kind {max_slew max_capacitance} {
-    utl::redirectStringBegin
-    report_check_types -$kind -violators
-    set log [utl::redirectStringEnd]
-    incr count [llength [regexp -all -inline -line {\(VIOLATED\)} $log]]
+# Misses and gains are judged one corner a session (flow/eco_judge.tcl), as the sign-off command times the tile: with
+# both corners in this session, cfg_clk takes the slow corner's latency up to its divider at FF as well.
+proc judge {database tag} {
+  set state {}
+  foreach corner $::lib_corners {
+    set result $::out/6_eco_judge_${tag}_$corner.txt
+    set log $::out/logs/6_eco_judge_${tag}_$corner.log
+    file delete $result
+    if {[catch {exec env JUDGE_CORNER=$corner JUDGE_DB=$database JUDGE_SPEF=$::out/6_eco_$tag.spef JUDGE_OUT=$result \
+                  openroad -exit -no_init -threads $::env(NUM_THREADS) flow/eco_judge.tcl >& $log} message]} {
+      utl::error FLW 172 "Timing of $database at $corner failed ($message), see $log."
+    }
+    set file [open $result]
+    set figures [read $file]
+    close $file
+    foreach key {setup hold tns electrical antennas} {
+      if {![dict exists $figures $key] || ![string is double -strict [dict get $figures $key]]} {
+        utl::error FLW 173 "$result holds no $key figure."
+      }
+    }
+    dict set state $corner $figures
   }
-  return $count
+  return $state
 }
 
-proc eco_state {} {
-  return [dict create setup [sta::worst_slack -max] hold [sta::worst_slack -min] \
-            tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-            electrical [electrical_violations] antennas [check_antennas]]
-}
-
-proc slack_report {tag} {
+proc slack_report {database tag} {
+  set judged [judge $database $tag]
   set file [open $::reports/6_eco_$tag.txt w]
   foreach corner $::lib_corners {
-    puts $file [format "setup_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
-    puts $file [format "hold_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -min]]
+    puts $file [format "setup_%s_ps %.1f" $corner [dict get $judged $corner setup]]
+    puts $file [format "hold_%s_ps %.1f" $corner [dict get $judged $corner hold]]
   }
-  set state [eco_state]
+  set state [dict create setup 1e30 hold 1e30 tns 0.0 electrical 0 antennas 0]
+  foreach corner $::lib_corners {
+    foreach key {setup hold tns} {
+      dict set state $key [expr {min([dict get $state $key], [dict get $judged $corner $key])}]
+    }
+    foreach key {electrical antennas} {
+      dict set state $key [expr {max([dict get $state $key], [dict get $judged $corner $key])}]
+    }
+  }
   puts $file [format "setup_tns_ps %.1f" [dict get $state tns]]
   puts $file [format "electrical_violations %d" [dict get $state electrical]]
   puts $file [format "antenna_violations %d" [dict get $state antennas]]
@@ -226,7 +243,7 @@ proc repair_round {round} {
 
 # ROUNDS
 extract $out/6_eco.odb round0
-set best [slack_report round0]
+set best [slack_report $out/6_eco.odb round0]
 set best_round 0
 if {!$::env(ECO_REPAIR)} {
   utl::info FLW 84 "ECO repair is off: the routed database passes on unchanged."
@@ -245,7 +262,7 @@ if {!$::env(ECO_REPAIR)} {
       utl::warn FLW 88 "ECO round $round stopped: $message. Round $best_round is kept."
       break
     }
-    set state [slack_report round$round]
+    set state [slack_report $out/6_eco_round$round.odb round$round]
     if {![gains $state $best]} {
       utl::info FLW 86 "ECO round $round made no progress; round $best_round is kept."
       break
