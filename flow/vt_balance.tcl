@@ -8,12 +8,18 @@
 # The register pairs are those of the clock tree check (scripts/check_clock_tree.tcl): the launch and capture clock
 # pins of the worst setup path and of the worst hold path of every endpoint, ports and clock gates aside, between
 # clocks of one root. A pair's skew is the difference of the two latencies, the larger of its SS and FF figures. The
-# balance only delays, so it acts on the early register of a pair that is above the bound, through a tree cell above it
-# that the late register does not share, nearest the register first. A change is kept when the pair's skew falls, no
-# pair that it touches rises above the bound or above its skew before at either corner (or, where no such change helps,
-# above the worst pair's skew), and no clock pin below it gets a slower edge than the slowest one of the tree before.
-# Then the changes on the launch side of every path that misses setup, and on the capture side of every path that
-# misses hold, are taken back.
+# balance acts on the early register of a pair that is above the bound, through a tree cell above it that the late
+# register does not share, nearest the register first, and delays it. Where no delay helps, it makes a cell above the
+# late register faster, one that the early register does not share and that the synthesis left above SLVT: the clock
+# gates are LVT, and LVT and SLVT differ only in the implant layers too (SPEED). A change is kept when the pair's skew
+# falls, no pair that it touches rises above the bound or above its skew before at either corner (or, where no such
+# change helps, above the worst pair's skew), and no clock pin below a delayed cell gets a slower edge than the slowest
+# one of the tree before. Then the changes that move the launch later or the capture earlier on every path that misses
+# setup, and the capture later or the launch earlier on every path that misses hold, are taken back.
+#
+# SPEED: on the sixth build's tile, with delays alone, the last pairs above the bound at SS had a late register at the
+# tree's latest arrival (385.8 ps) below an LVT clock gate, with no delay on the early side left that helped
+# (runs/eco_judge.rst).
 #
 # Both corners are loaded, so that each change is judged at both. Latencies are read with the SDC's derates, which scale
 # every cell and net of a clock path by the same late factor, so the bound is scaled by it. The clock tree check, one
@@ -282,37 +288,73 @@ proc collect_pairs {} {
   set ::latency {}
   set seen {}
   set count [expr {max(20000, [sta::endpoint_count])}]
-  foreach delay {max min} {
-    foreach end [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1] {
-      set end_pin [$end pin]
-      set start [[$end path] start_path]
-      if {[$end_pin is_top_level_port] || [[$start pin] is_top_level_port]} continue
-      if {[$end is_gated_clock] || [string match ICG* [get_property [$end_pin instance] ref_name]]} continue
-      set launch_pin [launch_clock_pin [$start pin]]
-      set capture_path [$end target_clk_path]
-      if {$launch_pin eq "" || $capture_path eq "NULL"
-          || ![regexp {^\S+ \S+ \S+ (\S+) [v^] } [$start tag] -> launch_clock]} continue
-      set capture_clock [get_name [$end target_clk]]
-      set launch_group [expr {$launch_clock eq "tck" ? "tck" : "clk"}]
-      set capture_group [expr {$capture_clock eq "tck" ? "tck" : "clk"}]
-      if {$launch_group ne $capture_group} continue
-      set a [list [get_full_name $launch_pin] $launch_clock]
-      set b [list [get_full_name [$capture_path pin]] $capture_clock]
-      if {[dict exists $seen [list $a $b]]} continue
-      dict set seen [list $a $b] 1
-      foreach key [list $a $b] {
-        if {![dict exists $::latency $key]} {
-          dict set ::latency $key [measure_key $key]
+  # The check times one corner a session, so each endpoint's worst path is taken at each corner: with both loaded, the
+  # worst hold path of an endpoint is the FF one, and its SS worst can start at another register. The check also takes
+  # the derates off, which can change an endpoint's worst path, so the paths are read with the derates and without them;
+  # the latencies are read with them. The path ends of one search are used before the next, which frees them.
+  set derates [sdc_derates $::env(SDC)]
+  if {![llength $derates]} {
+    utl::error FLW 168 "No set_timing_derate in $::env(SDC) or the files it sources."
+  }
+  set keys {}
+  foreach derated {1 0} {
+    if {!$derated} {
+      unset_timing_derate
+    }
+    foreach corner $::lib_corners {
+      foreach delay {max min} {
+        foreach end [find_timing_paths -corner $corner -path_delay $delay -group_path_count $count -endpoint_path_count 1] {
+          set end_pin [$end pin]
+          set start [[$end path] start_path]
+          if {[$end_pin is_top_level_port] || [[$start pin] is_top_level_port]} continue
+          if {[$end is_gated_clock] || [string match ICG* [get_property [$end_pin instance] ref_name]]} continue
+          set launch_pin [launch_clock_pin [$start pin]]
+          set capture_path [$end target_clk_path]
+          if {$launch_pin eq "" || $capture_path eq "NULL"
+              || ![regexp {^\S+ \S+ \S+ (\S+) [v^] } [$start tag] -> launch_clock]} continue
+          set capture_clock [get_name [$end target_clk]]
+          set launch_group [expr {$launch_clock eq "tck" ? "tck" : "clk"}]
+          set capture_group [expr {$capture_clock eq "tck" ? "tck" : "clk"}]
+          if {$launch_group ne $capture_group} continue
+          set a [list [get_full_name $launch_pin] $launch_clock]
+          set b [list [get_full_name [$capture_path pin]] $capture_clock]
+          if {[dict exists $seen [list $a $b]]} continue
+          dict set seen [list $a $b] 1
+          lappend keys $a $b
+          set index [llength $::pairs]
+          lappend ::pairs [list $a $b]
+          dict lappend ::pairs_of $a $index
+          if {$b ne $a} {
+            dict lappend ::pairs_of $b $index
+          }
         }
-      }
-      set index [llength $::pairs]
-      lappend ::pairs [list $a $b]
-      dict lappend ::pairs_of $a $index
-      if {$b ne $a} {
-        dict lappend ::pairs_of $b $index
       }
     }
   }
+  foreach command $derates {
+    eval $command
+  }
+  sta::find_timing_cmd 0
+  foreach key [lsort -unique $keys] {
+    dict set ::latency $key [measure_key $key]
+  }
+}
+
+# The set_timing_derate commands of an SDC and of the files that it sources, in order.
+proc sdc_derates {sdc} {
+  set file [open $sdc]
+  set text [string map [list \\\n " "] [read $file]]
+  close $file
+  set commands {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {[regexp {^source\s+(\S+)} $line -> sourced]} {
+      lappend commands {*}[sdc_derates $sourced]
+    } elseif {[string match "set_timing_derate *" $line]} {
+      lappend commands $line
+    }
+  }
+  return $commands
 }
 
 proc check_keys {} {
@@ -427,6 +469,21 @@ proc next_master {master} {
   return [expr {$found eq "NULL" ? "" : $found}]
 }
 
+# The faster flavour: LVT to SLVT, RVT to LVT. Only cells that the synthesis left above SLVT (the clock gates, LVT)
+# have one, since every buffer of the tree is SLVT.
+proc faster_master {master} {
+  set name [$master getName]
+  if {[regexp {^(.*_ASAP7_75t_)L$} $name -> stem]} {
+    set next ${stem}SL
+  } elseif {[regexp {^(.*_ASAP7_75t_)R$} $name -> stem]} {
+    set next ${stem}L
+  } else {
+    return ""
+  }
+  set found [$::db findMaster $next]
+  return [expr {$found eq "NULL" ? "" : $found}]
+}
+
 proc swap {cell master} {
   set inst [$::block findInst $cell]
   if {![$inst swapMaster $master]} {
@@ -446,13 +503,43 @@ proc write_changes {} {
 proc revert {cell} {
   swap $cell [$::db findMaster [dict get $::changed $cell]]
   dict unset ::changed $cell
+  dict unset ::sped $cell
 }
 
 # Takes back the changes on one side of every path that misses its margin. side is launch (setup) or capture (hold).
+# With both corners loaded, a path's slack at FF carries the cfg_clk latency error of LATENCY: on the sixth build's
+# routed tile, the hold of scan_in[8] to u_cfg/axi_rdata[0]/SI read -2.5 ps at FF with both corners loaded and +84.3 ps
+# with FF alone (runs/eco_judge.rst). A path's slack is therefore corrected by the offset of its launch and capture
+# clocks at its corner, the paths read with room for the offset either way.
+proc corrected_slack {end} {
+  set slack [sta::time_sta_ui [$end slack]]
+  if {![regexp {^\S+ (\S+) } [[$end path] tag] -> corner] || ![dict exists $::offsets $corner]} {
+    utl::error FLW 167 "No corner in the tag of the path to [get_full_name [$end pin]]."
+  }
+  set offset [dict get $::offsets $corner]
+  set start [[$end path] start_path]
+  if {[regexp {^\S+ \S+ \S+ (\S+) [v^] } [$start tag] -> launch_clock] && $launch_clock eq "cfg_clk"} {
+    set slack [expr {$slack + ($::delay_sign) * $offset}]
+  }
+  if {[$end target_clk] ne "NULL" && [get_name [$end target_clk]] eq "cfg_clk"} {
+    set slack [expr {$slack - ($::delay_sign) * $offset}]
+  }
+  return $slack
+}
+
 proc take_back {delay margin side label} {
   set reverted 0
+  # A later launch raises hold slack and lowers setup slack.
+  set ::delay_sign [expr {$delay eq "min" ? 1 : -1}]
   for {set pass 1} {$pass <= 10} {incr pass} {
-    set ends [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 2000 -endpoint_path_count 1]
+    update_offsets
+    set room [expr {$margin + abs([dict get $::offsets ff])}]
+    set ends {}
+    foreach end [find_timing_paths -path_delay $delay -slack_max $room -group_path_count 2000 -endpoint_path_count 1] {
+      if {[corrected_slack $end] <= $margin} {
+        lappend ends $end
+      }
+    }
     if {![llength $ends]} break
     set cells {}
     foreach end $ends {
@@ -463,8 +550,14 @@ proc take_back {delay margin side label} {
       set capture_chain [expr {$capture_path eq "NULL" ? {} : [ancestors [get_full_name [$capture_path pin]]]}]
       set mine [expr {$side eq "launch" ? $launch_chain : $capture_chain}]
       set other [expr {$side eq "launch" ? $capture_chain : $launch_chain}]
+      # A slowed cell harms the path on its own side, a sped one on the other side.
       foreach cell $mine {
-        if {$cell ni $other && [dict exists $::changed $cell]} {
+        if {$cell ni $other && [dict exists $::changed $cell] && ![dict exists $::sped $cell]} {
+          dict set cells $cell 1
+        }
+      }
+      foreach cell $other {
+        if {$cell ni $mine && [dict exists $::sped $cell]} {
           dict set cells $cell 1
         }
       }
@@ -475,8 +568,18 @@ proc take_back {delay margin side label} {
       incr reverted
     }
   }
-  set worst [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
-  say [format "%s: %d changes taken back; worst %s slack %.1f ps" $label $reverted $delay $worst]
+  update_offsets
+  set ::delay_sign [expr {$delay eq "min" ? 1 : -1}]
+  set worst ""
+  set room [expr {abs([dict get $::offsets ff]) + 50.0}]
+  foreach end [find_timing_paths -path_delay $delay -slack_max $room -group_path_count 2000 -endpoint_path_count 1] {
+    set slack [corrected_slack $end]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  say [format "%s: %d changes taken back; worst %s slack %s ps, cfg_clk corrected" $label $reverted $delay \
+         [expr {$worst eq "" ? "above [format %.1f $room]" : [format %.1f $worst]}]]
 }
 
 proc count_by_master {} {
@@ -492,6 +595,7 @@ proc count_by_master {} {
 # BALANCE
 update_offsets
 set changed {}
+set sped {}
 collect_pairs
 set all_indices [lsearch -all [lrepeat [llength $pairs] x] x]
 set missing [check_keys]
@@ -540,17 +644,31 @@ while {1} {
     set late $a
   }
   set shared [ancestors [lindex $late 0]]
+  set early_chain [ancestors [lindex $early 0]]
+  # Delays on the early side come first. Where none helps, a tree cell above the late register that the early one
+  # does not share and that the balance has not changed is made faster (SPEED below).
+  set candidates {}
+  foreach cell $early_chain {
+    if {$cell in $shared} break
+    lappend candidates [list $cell slow]
+  }
+  foreach cell $shared {
+    if {$cell in $early_chain} break
+    if {![dict exists $changed $cell]} {
+      lappend candidates [list $cell fast]
+    }
+  }
   set done 0
   # A strict step lets no pair that it touches rise above the bound or its skew before. Where no strict step helps the
   # worst pair, a relaxed step lets the pairs it touches rise up to the worst pair's skew, less 0.05 ps, so that the
   # worst skew still falls.
   foreach rule {strict relaxed} {
-    foreach cell [ancestors [lindex $early 0]] {
-      if {$cell in $shared} break
+    foreach candidate $candidates {
+      lassign $candidate cell direction
       if {$cell eq [$cfg_gate getName]} continue
       set inst [$block findInst $cell]
       set master [$inst getMaster]
-      set next [next_master $master]
+      set next [expr {$direction eq "slow" ? [next_master $master] : [faster_master $master]}]
       if {$next eq ""} continue
       if {[$next getWidth] != [$master getWidth] || [$next getHeight] != [$master getHeight]} {
         utl::error FLW 154 "[$next getName] and [$master getName] differ in size."
@@ -569,7 +687,7 @@ while {1} {
       incr trials
       remeasure $keys
       set ok [expr {[pair_skew $worst_index] < $worst_skew - 0.05}]
-      if {$ok && [worst_sink_slew [sinks_below $cell]] > $slew_bound} {
+      if {$ok && $direction eq "slow" && [worst_sink_slew [sinks_below $cell]] > $slew_bound} {
         set ok 0
       }
       set allowed [expr {$rule eq "strict" ? $bound : max($bound, $worst_skew - 0.05)}]
@@ -587,6 +705,9 @@ while {1} {
       if {$ok} {
         if {![dict exists $changed $cell]} {
           dict set changed $cell [$master getName]
+        }
+        if {$direction eq "fast"} {
+          dict set sped $cell 1
         }
         incr accepted
         dict incr kept $rule

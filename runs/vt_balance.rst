@@ -191,6 +191,14 @@ LVT left it +3.5 ps, the buffer to LVT +3.4 ps and the gate to RVT +1.6 ps, each
 steps together delay the group by more than that margin, so the input port's hold at the head of
 chain 8 sets the limit. Only a hold buffer on that scan input, a new cell and route, would free it.
 
+Correction: that reading is wrong. The separate session had both corners loaded, and with both
+loaded the timer gives ``cfg_clk`` the SS arrival of ``clk`` at its clock gate at FF as well, 76.6
+ps too late on the sixth build. With FF alone the same path into ``u_cfg/axi_rdata[0]/SI`` has
++84.3 ps of hold (runs/eco_judge.rst). The balance corrected the latencies that it balances, but
+its hold step read the uncorrected slack and took back changes that no real path needed taken
+back. The hold and setup steps now correct each path's slack at FF for a ``cfg_clk`` launch or
+capture (runs/eco_judge.rst, with the balance's result on the sixth build's ECO stage database).
+
 What failed or went unchecked
 -----------------------------
 
