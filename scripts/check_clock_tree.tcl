@@ -277,6 +277,19 @@ foreach name [dict keys $source_nets] {
   }
   set all [concat $registers $macros]
   puts [format "%-8s spread over every sink %.1f ps" $name [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+  # INSERTION DELAY
+  # The specification's target is an insertion delay well under a quarter of the period. The check holds every sink
+  # to the quarter itself, at each corner. cfg_clk is made from clk by a clock gate and its latency counts from the clk
+  # port, so it is held to a quarter of the clk period.
+  set period_clock [expr {$name eq "cfg_clk" ? "clk" : $name}]
+  set quarter [expr {[sta::time_sta_ui [[sta::find_clock $period_clock] period]] / 4.0}]
+  set latest [tcl::mathfunc::max {*}$all]
+  puts [format "%-8s insertion delay %.1f ps, at most %.1f ps (a quarter of the %s period)" $name $latest $quarter \
+          $period_clock]
+  if {$latest > $quarter} {
+    violation [format "%s has %.1f ps of insertion delay at %s, above a quarter of the %s period (%.1f ps)" \
+      $name $latest [string toupper $corner] $period_clock $quarter]
+  }
 }
 
 # SKEW ON REGISTER PATHS
