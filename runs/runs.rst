@@ -310,3 +310,23 @@ and the DRC count is the router's own.
      - 0
      - 11,560 + 7,303
      - ir_hotspots_build.rst
+   * - ECO stage and Vt balance judged one corner a session, on the sixth build's ECO database
+     - a503755, 7977c9a
+     - eco and vt stages in scratch folders, clock tree check (passes at SS and FF)
+     - +37.1 (extracted)
+     - 0.0
+     - +4.3 (FF)
+     - 
+     - 
+     - 11,560 + 7,303
+     - eco_judge.rst
+   * - seventh ``make signoff``, every stage from synthesis on one clean clone
+     - 33053c9 to the route stage, 7977c9a after it
+     - GDS, views, full sign-off run (every check passes), own checks (clock tree and hot spots fail)
+     - +36.9 (extracted)
+     - 0.0
+     - +4.9 (FF)
+     - 0 after 1 round
+     - 0
+     - 11,560 + 7,303
+     - signoff_run7.rst

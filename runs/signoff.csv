@@ -8,12 +8,12 @@ evt_tile,core_area_um2,32245.3
 evt_tile,die_area_um2,33632.4
 evt_tile,excepted_endpoints,276
 evt_tile,exceptions,14
-evt_tile,hold_slack_ns,0.004254
+evt_tile,hold_slack_ns,0.004893
 evt_tile,ipc_per_lane,0.9412
 evt_tile,max_delays_ns,1.111
 evt_tile,period_ns,1.111
-evt_tile,power_mw,107.694
-evt_tile,setup_slack_ns,0.037053
+evt_tile,power_mw,107.692
+evt_tile,setup_slack_ns,0.036898
 evt_tile,synth_cells,71500
 evt_tile,timed_endpoints,83063
-evt_tile,wire_length_um,599185
+evt_tile,wire_length_um,599310
