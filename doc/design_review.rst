@@ -3,7 +3,8 @@ Design review
 
 Each row is a fault in the plan, shown with a concrete case before design work started. R1 to R19
 come from the first review of the plan and R20 to R25 from a second one. R26 to R31 were found in
-the first full build and its sign-off run, and R32 in the second. The fixes are in the
+the first full build and its sign-off run, R32 in the second, R33 in the third and R34 in the
+sixth. The fixes are in the
 specification (the tile interface and the plan), and the last column names the testbench run or
 layout run that shows the fault is gone.
 
@@ -254,3 +255,16 @@ layout run that shows the fault is gone.
      - The tree-stage repair frees ``scan_mode`` for ``repair_design``, as placement does.
      - third ``make signoff`` build: 0 slew misses in every mode and corner, worst 0.296 ns
        (runs/signoff_run3.rst)
+   * - R34
+     - The ECO stage and the Vt balance of the clock tree time both corners in one session. There
+       the timer gives the generated clock ``cfg_clk`` the SS arrival of ``clk`` at its clock gate
+       at FF too, 76.6 ps late on the sixth build. Hold of ``scan_in[8]`` into
+       ``u_cfg/axi_rdata[0]/SI`` read -2.5 ps at FF against +84.3 ps with FF alone. The ECO stage
+       started a round on that miss, which failed to route, and the balance took back the
+       changes that delayed the ``cfg_clk`` registers.
+     - moderate
+     - The ECO stage judges misses one corner a session. The balance corrects each path's slack
+       at FF for a ``cfg_clk`` launch or capture, and takes its register pairs from each
+       corner's worst paths, with and without derates, as the clock tree check does.
+     - seventh ``make signoff`` build: no ECO round (hold +4.9 ps at FF alone), ``cfg_clk``
+       skew 19.4 / 21.4 ps at SS from 42.9 ps (runs/signoff_run7.rst, runs/eco_judge.rst)

@@ -8,8 +8,8 @@ tile is one flat block, `evt_tile`, on ASAP7 at 900 MHz with 14 SRAM macros.
 
 ![Routed tile, signal layers M3 to M7](runs/layout_route.png)
 
-The picture shows the routed tile of the third `make signoff` build (commits 3eba468 and
-d976481, runs/signoff_run3.rst), signal layers M3 (red) to M7 (teal), drawn from its GDS by
+The picture shows the routed tile of the seventh `make signoff` build (commit 7977c9a,
+runs/signoff_run7.rst), signal layers M3 (red) to M7 (teal), drawn from its GDS by
 `scripts/gds_png.py`. The row of eleven 128x64 macros (context store, event queue, operand
 buffer) stands under the north band of ingress and egress, the lanes fill the middle, and the
 instruction cache and the two scratchpad banks stand in the south-east.
@@ -35,48 +35,58 @@ balance of the clock tree to that build, from its ECO stage on, and ended `SIGNO
 the default flow since. The sixth rebuilt the tile from the power grid on with added M5 straps
 and M7 landings over the register files, and ended `SIGNOFF PASS evt_tile: 27 passed` with setup
 +37.1 ps, hold +4.3 ps and 1.73% of drop (runs/ir_hotspots_build.rst); that grid is in the flow
-since. No `--release` run was made on the fourth, fifth or sixth build.
+since. No `--release` run was made on the fourth, fifth or sixth build. The seventh built every
+stage from synthesis on a clean clone with the flow of commit 7977c9a, in which the ECO stage and
+the Vt balance judge the fast corner in sessions of their own, and ended `SIGNOFF PASS evt_tile:
+27 passed` with setup +36.9 ps and hold +4.9 ps (runs/signoff_run7.rst). `signoff run
+signoff/evt_tile.toml --release -j 11 --out build/signoff/evt_tile_release` on that build, run
+from the project's folder with the build in its place, ended
+
+    SIGNOFF PASS evt_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+from 16:46 to 17:14 (28 min), with the lock check comparing the locked limits and the record
+check holding its 20 figures to the `runs/signoff.csv` that the build's own sign-off run wrote.
 
 The sign-off command passes, but two of the project's own checks fail on every build: the clock
-tree check (register-path skew against the 25 ps budget) and the IR hot spot check. Both stand in
-`signoff/pending`, so the design is not signed off.
+tree check (the insertion delay, and register-path skew against the 25 ps budget) and the IR hot
+spot check. Both stand in `signoff/pending`, so the design is not signed off.
 
 ## Targets and results
 
-The RTL is frozen at commit 90e8416 (see Status). Figures come from the sixth `make signoff`
-build and its sign-off run (runs/ir_hotspots_build.rst): synthesis and floorplan of the fourth
-build (commit f540d61), the grid change from the power grid to the ECO stage at commit fc69604,
-and commit d0258f9 after it, which is the content of `flow/` at the commit that records it. `signoff
-run` times every mode with extracted parasitics. Rows that name another run come from it. Run
-records are in `runs/`.
+The RTL is frozen at commit 90e8416 (see Status). Figures come from the seventh `make signoff`
+build and its sign-off run (runs/signoff_run7.rst): every stage from synthesis on a clean clone,
+stages up to detailed routing at commit 33053c9 and the rest at 7977c9a, whose flow content is the
+same for those stages. The clock tree figures are those of the check at commit 1a18eea, run on
+that build. `signoff run` times every mode with extracted parasitics. Rows that name another run
+come from it. Run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack, routed, every mode | >= 0 at SS | +37.1 ps at SS (func and bist), +927.4 ps in shift (sign-off) | runs/ir_hotspots_build.rst |
-| hold slack, routed, every mode | >= 0 at FF | +4.3 ps at FF in every mode (sign-off) | runs/ir_hotspots_build.rst |
-| setup / hold on global routes, after repair | >= 0 | +30.0 ps at SS / +15.0 ps at FF (flow estimate) | runs/ir_hotspots_build.rst |
-| global route overflow | 0 | 0 after 1 extra round, 723,050 um | runs/ir_hotspots_build.rst |
-| detailed route violations | 0 | 0 after 8 rounds, 599,185 um of wire | runs/ir_hotspots_build.rst |
-| DRC and LVS | clean | clean: 258 rules, 0 shorts, 0 opens, no shape missing from the GDS (sign-off) | runs/ir_hotspots_build.rst |
-| slew and capacitance | within Liberty and SDC | 0 misses in every mode and corner; worst 0.300 ns against 0.32 ns, 17.09 fF against 23.04 fF at SS (sign-off) | runs/ir_hotspots_build.rst |
-| clock-pin slew at TT | <= 60 ps | 58.6 ps (sign-off) | runs/ir_hotspots_build.rst |
-| port registers of clk, spread | <= 55.6 ps | 19.2 ps at SS (sign-off) | runs/ir_hotspots_build.rst |
-| clock skew on register paths | 25 ps (budget) | open: clk 22.3 ps setup, 29.6 ps hold at SS and 17.4 / 21.4 ps at FF; cfg_clk 42.9 ps setup at SS, 30.0 ps at FF (own check, extracted) | runs/ir_hotspots_build.rst |
-| clock insertion delay | well under a quarter of the period (278 ps) | open: clk registers 339.9 to 385.8 ps at SS | runs/ir_hotspots_build.rst |
-| placed setup slack at SS | >= -55 ps (trial gate) | +17.4 ps | runs/ir_hotspots_build.rst |
+| setup slack, routed, every mode | >= 0 at SS | +36.9 ps at SS (func and bist), +925.6 ps in shift (sign-off) | runs/signoff_run7.rst |
+| hold slack, routed, every mode | >= 0 at FF | +4.9 ps at FF in every mode (sign-off) | runs/signoff_run7.rst |
+| setup / hold on global routes, after repair | >= 0 | +30.0 ps at SS / +15.0 ps at FF (flow estimate) | runs/signoff_run7.rst |
+| global route overflow | 0 | 0 after 1 extra round, 723,050 um | runs/signoff_run7.rst |
+| detailed route violations | 0 | 0 after 7 rounds, 599,309 um of wire | runs/signoff_run7.rst |
+| DRC and LVS | clean | clean: 0 markers judged, 0 shorts, 0 opens, no shape missing from the GDS (sign-off) | runs/signoff_run7.rst |
+| slew and capacitance | within Liberty and SDC | 0 misses in every mode and corner; worst 0.299 ns against 0.32 ns, 17.14 fF against 23.04 fF at SS (sign-off) | runs/signoff_run7.rst |
+| clock-pin slew at TT | <= 60 ps | 58.9 ps (sign-off) | runs/signoff_run7.rst |
+| port registers of clk, spread | <= 55.6 ps | 28.0 ps at SS (sign-off) | runs/signoff_run7.rst |
+| clock skew on register paths | 25 ps (budget) | open: clk 22.0 ps setup, 26.9 ps hold at SS (2 pin pairs over), 16.9 / 20.5 ps at FF; cfg_clk 19.4 / 21.4 ps at SS, 22.0 / 12.7 ps at FF (own check, extracted) | runs/signoff_run7.rst |
+| clock insertion delay | well under a quarter of the period (277.7 ps) | open: clk registers 336.5 to 386.2 ps, cfg_clk to 357.7 ps at SS; 248.8 ps at FF (own check) | runs/signoff_run7.rst |
+| placed setup slack at SS | >= -55 ps (trial gate) | +17.4 ps | runs/signoff_run7.rst |
 | instructions per cycle per lane | >= 0.9411 | 0.9412 (FIGURE ipc 1.8824, FIGURE lanes 2) | testbench `+test=throughput` |
-| virus instructions per cycle per lane | >= 0.94 | 0.9582 | sign-off, runs/signoff_run3.rst |
+| virus instructions per cycle per lane | >= 0.94 | 0.9582 | sign-off, runs/signoff_run7.rst |
 | queue head to first issue | <= 6 cycles | 5 | testbench `+test=latency` |
 | coverage, lines and branches | >= 90% | 100% and 100%, with 3 exclusions | runs/coverage.rst |
-| placed instances | about 71,500 synthesized and 82,000 placed at two lanes (corrected planned size, see below) | 86,745 standard cells and 14 macros routed, taps, fill and decap aside (65,785 in sign-off's count, buffers and ties aside) | runs/signoff_run3.rst |
-| utilization | 53% at the floorplan; the own check's ceiling is 60% routed, the placement density | 58.5% routed (own check) | runs/ir_hotspots_build.rst |
-| outline | 1.25:1, wide in x, fixed at freeze; die area 33,600 to 33,826 um2 | die 205.038 x 164.030 um (33,632 um2), core 200.718 x 160.650 um | runs/signoff_run3.rst |
-| SLVT share of cells | <= 32% | 20.1% of 86,028 cells (own check) | runs/ir_hotspots_build.rst |
-| scan chains | 12, balanced | 12 of 913 to 914 flops, ordered by clock leaf, flush passes on the routed netlist | runs/signoff_run3.rst |
-| power at virus load | | 107.7 mW at TT (sign-off, macros estimated) | runs/ir_hotspots_build.rst |
-| static IR drop at virus power | <= 2.4% per rail | 1.73% VDD, 1.72% VSS at `g_ctx[0]` (sign-off) | runs/ir_hotspots_build.rst |
-| IR hot spots | cleared | open: 6 on each rail at the west context macros on sign-off's maps, 7 before the grid change (own check) | runs/ir_hotspots_build.rst |
-| memory macros | 14 | 14, BIST passes through the TAP on the routed netlist, zero-delay and with SDF at SS and FF | runs/ir_hotspots_build.rst |
+| placed instances | about 71,500 synthesized and 82,000 placed at two lanes (corrected planned size, see below) | 86,028 standard cells and 14 macros placed, taps, fill and decap aside (65,785 in sign-off's count, buffers and ties aside) | runs/signoff_run7.rst |
+| utilization | 53% at the floorplan; the own check's ceiling is 60% routed, the placement density | 58.5% routed without taps and fill, 58.8% with taps (own check) | runs/signoff_run7.rst |
+| outline | 1.25:1, wide in x, fixed at freeze; die area 33,600 to 33,826 um2 | die 205.038 x 164.030 um (33,632 um2), core 200.718 x 160.650 um | runs/signoff_run7.rst |
+| SLVT share of cells | <= 32% | 20.1% of 86,028 cells (own check) | runs/signoff_run7.rst |
+| scan chains | 12, balanced | 12 of 913 to 914 flops, ordered by clock leaf, flush passes on the routed netlist | runs/signoff_run7.rst |
+| power at virus load | | 107.7 mW at TT (sign-off, macros estimated) | runs/signoff_run7.rst |
+| static IR drop at virus power | <= 2.4% per rail | 1.73% VDD, 1.72% VSS at `g_ctx[0]` (sign-off) | runs/signoff_run7.rst |
+| IR hot spots | cleared | open: 6 on each rail at the west context macros on sign-off's maps (own check) | runs/signoff_run7.rst |
+| memory macros | 14 | 14, BIST passes through the TAP on the routed netlist, zero-delay and with SDF at SS and FF | runs/signoff_run7.rst |
 
 The macro timing views are typical only, so every slack above is an estimate, as are the power
 and IR drop figures of the macros.
@@ -105,7 +115,7 @@ electrical, which the build no longer needed and which was then taken out. The r
 the same build then ended SIGNOFF PASS (section Release 1.0). The fourth, fifth and sixth
 builds (runs/signoff_run4.rst, runs/signoff_run5.rst, runs/ir_hotspots_build.rst) gave the same
 verdict under signoff 1.6d, the fifth on the Vt-balanced tree and the sixth with the changed grid
-as well.
+as well, and so did the seventh, built from synthesis in one clone (runs/signoff_run7.rst).
 
 Closed:
 
@@ -126,19 +136,22 @@ Closed:
 
 Open (signoff/pending lists the first):
 
-- Clock skew on register paths (`check-clock-tree`, row clock_skew). On the sixth build clk reads
-  22.3 ps setup and 29.6 ps hold skew at SS and passes at FF, and cfg_clk reads 42.9 ps setup
-  skew at SS, against the 25 ps budget. The latest clk register arrives at 385.8 ps, above a
-  quarter of the period. Eight attempts are recorded: three trees up to the third build
-  (runs/clock_tree.rst, runs/clock_tree_levels.rst), a tree balanced on global routes that cut
-  the insertion delay to 299.3 ps but read 44.3 ps extracted (runs/clock_tree_route.rst), three
-  spine trees on M5 and M6, the best 27.3 ps extracted at a width the kit's tables do not allow
-  (runs/clock_tree_spine.rst), and the Vt balance of the routed tree, which moves no shape and
-  runs by default since the fifth build (runs/vt_balance.rst). The balance only delays, and the
-  hold margin at the head of scan chain 8 (+4.7 ps at FF) stops it from delaying the cfg_clk
-  `axi_rdata` registers far enough.
-- IR hot spots (`check-ir-hotspots`, row ir_hotspots). Sign-off's drop maps of the sixth build
-  show 6 on each rail, all at the west context macros, the worst 12.11 mV (1.73%), within the
+- Clock tree (`check-clock-tree`, row clock_tree). On the seventh build the latest clk register
+  arrives at 386.2 ps at SS, against a quarter of the period (277.7 ps), and clk reads 26.9 ps of
+  hold skew at SS on 2 pin pairs, one into an SRAM write clock, against the 25 ps budget. clk
+  setup skew (22.0 ps), cfg_clk (19.4 / 21.4 ps, from 42.9 ps in the sixth build) and every
+  figure at FF pass. On the sixth build's database the same balance passes every skew figure.
+  Attempts: three trees up to the third build (runs/clock_tree.rst,
+  runs/clock_tree_levels.rst), a tree balanced on global routes that cut the insertion delay to
+  299.3 ps but read 44.3 ps extracted (runs/clock_tree_route.rst), three spine trees on M5 and
+  M6, the best 239.8 to 274.8 ps and 27.3 ps extracted at a width the kit's tables do not allow
+  (runs/clock_tree_spine.rst), and the Vt balance of the routed tree, which moves no shape
+  (runs/vt_balance.rst), corrected this session for the two-corner latency of cfg_clk and given
+  the check's own pairs (runs/eco_judge.rst). The balance only delays, but for LVT clock gates,
+  so it cannot lower the insertion delay. The earlier reading that the hold of scan chain 8's
+  head limits cfg_clk came from a two-corner session and was wrong.
+- IR hot spots (`check-ir-hotspots`, row ir_hotspots). Sign-off's drop maps of the sixth and
+  seventh builds show 6 on each rail, all at the west context macros, the worst 12.11 mV (1.73%), within the
   2.4% drop limit. The M5 straps and M7 landings over the register files that this build added
   cleared one on each rail and lowered the drop by 1.3 mV (runs/ir_hotspots_build.rst). Gating each register file's clocks
   by its enables clears all of them in the estimate and passes the bench, but it is an RTL change
@@ -175,13 +188,17 @@ Known weaknesses:
 - The scan chains mix clock domains and gated branches without lockup latches. Their hold is
   judged by timing and mended with delay cells at the scan inputs (7,079 in this build), and the
   flush simulation checks only connection, order and inversion.
-- Hold at FF is thin: +4.2 ps in sign-off, +0.9 ps in the flow's own extraction, on macro views
-  that are typical only. No ECO round has yet run to the end on a routed build. A test round on
-  the second build stopped on DRT-1231; the first real round, on the fourth tree's build, hit
-  DRT-1231 twice, took those nets' wires out as `flow/eco.tcl` does, and ended at 218 violations
-  with nets unrouted, so the stage kept the unrepaired database (runs/clock_tree_route.rst). An
-  incremental route of the routed balance on the sixth tree's build ended at 0 violations with
-  nets still unrouted (runs/clock_tree_spine.rst). The cause is not found.
+- Hold at FF is thin: +4.9 ps in sign-off on the seventh build, and the same in the ECO stage's
+  judgement at FF alone, on macro views that are typical only. No ECO round has yet run to the end
+  on a routed build. A test round on the second build stopped on DRT-1231; the first real round,
+  on the fourth tree's build, hit DRT-1231 twice, took those nets' wires out as `flow/eco.tcl`
+  does, and ended at 218 violations with nets unrouted, so the stage kept the unrepaired database
+  (runs/clock_tree_route.rst). The sixth build's round, started on a hold miss that only a
+  two-corner session showed (runs/eco_judge.rst), did the same. The cause of DRT-1231 on
+  untouched nets is not found.
+- The cts and groute stages repair hold with both corners loaded, where `cfg_clk` capture paths
+  read 76.6 ps worse at FF than with FF alone, so they add delay cells that FF alone does not
+  need (runs/eco_judge.rst).
 - Sign-off's DRC deck ran on 72 of the die's 357 windows, drawn by its seed, and set aside 68,425
   markers in 17 rules that it does not judge on stock blocks either.
 - The release build went through `make signoff` in two calls on one clean clone: the first
@@ -213,9 +230,12 @@ scan tree cts groute fill route eco vt final gds`, each saving its database in `
 `groute` repairs setup and hold on global routes before detailed routing. A
 stage reruns when the content of its scripts or settings changes. `ROUTE_END_ITER` bounds the
 detailed router's rounds (default 8, the router's own is 64). The ECO stage repairs the extracted
-tile in at most `ECO_ROUNDS` rounds (default 3); `ECO_REPAIR=0` passes it on unrepaired. The
+tile in at most `ECO_ROUNDS` rounds (default 3), and judges whether a round is needed and whether
+it gained one corner a session, as sign-off times it (`flow/eco_judge.tcl`, runs/eco_judge.rst);
+`ECO_REPAIR=0` passes it on unrepaired. The
 `vt` stage balances the clock tree on the extraction of the routed tile by changing tree cells
-from SLVT to LVT or RVT, which moves no shape, for at most `VT_TIME_LIMIT` seconds (default 2400;
+from SLVT to LVT or RVT, and LVT clock gates to SLVT where no delay helps, which moves no shape,
+for at most `VT_TIME_LIMIT` seconds (default 2400;
 `flow/vt_balance.sh`, runs/vt_balance.rst); `VT_BALANCE=0` passes the ECO stage's database on
 instead, and `make check-vt-balance-fails` shows the stage's timing of its result stopping on a
 hold miss. `make check-ir-hotspots` reads sign-off's drop maps after the sign-off command and fails
@@ -225,8 +245,10 @@ The sign-off command and the own checks run side by side (`SIGNOFF_THREADS`, def
 third `make signoff` took 1 h 14 min from synthesis through global route and fill (the stopped
 first global route aside), 1 h 44 min in detailed routing (12 threads, 32.6 GB at its peak),
 15 minutes from the ECO stage through the views, and 37 minutes in the sign-off command, which
-writes `runs/signoff.csv` (`--record`); the first took 5 h 34 min. The `vt` stage adds 49 minutes
-(fifth build). Every later make call on a build must use the build's settings: the own checks
+writes `runs/signoff.csv` (`--record`); the first took 5 h 34 min. The seventh took 3 h 37 min
+from synthesis to the end of the own checks in one clone: 2 h 14 min to the end of detailed
+routing (1 h 5 min of it in the router, 33.1 GB at its peak), 5.5 min in the ECO stage, 17 min in
+the `vt` stage and 43 min in the sign-off command (runs/signoff_run7.rst). Every later make call on a build must use the build's settings: the own checks
 depend on the final database, so a check run with another `VT_BALANCE` sends make back through
 the stamps and builds the `vt` stage and everything after it again (runs/signoff_run5.rst).
 The own checks also compare the abstract with the database (`check-abstract`), the timing models
