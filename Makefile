@@ -198,8 +198,8 @@ $(VIEWS)/evt_tile.gds: $(OUT)/6_final.gds
 check-floorplan: $(OUT)/4_scan.odb
 	ODB=$(OUT)/4_scan.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# A copy of the stitched database with one macro mirrored to MX, one with a forked scan chain and one with every chain
-# stitched in name order must each fail.
+# A copy of the stitched database with one macro mirrored to MX, one with a forked scan chain, one with every chain
+# stitched in name order and one with the die widened off the reserved M7 period must each fail.
 check-floorplan-fails: $(OUT)/4_scan.odb
 	@mkdir -p $(OUT)/cases
 	ODB=$(OUT)/4_scan.odb BAD=$(OUT)/cases/macro_mx.odb $(OPENROAD) tests/cases/macro_mx.tcl
@@ -214,6 +214,12 @@ check-floorplan-fails: $(OUT)/4_scan.odb
 	@if ODB=$(OUT)/cases/scan_scramble.odb $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/cases/scan_scramble.log 2>&1; then \
 	  echo "check_floorplan passed scan chains stitched across the tile"; exit 1; fi
 	@grep "um from flop to flop on average, more than" $(OUT)/cases/scan_scramble.log
+	ODB=$(OUT)/4_scan.odb BAD=$(OUT)/cases/die_off_grid.odb $(OPENROAD) tests/cases/die_off_grid.tcl
+	@if ODB=$(OUT)/cases/die_off_grid.odb $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/cases/die_off_grid.log 2>&1; then \
+	  echo "check_floorplan passed a die width off the reserved M7 period"; exit 1; fi
+	@grep "is not a whole number of reserved M7 track periods" $(OUT)/cases/die_off_grid.log
+	@test "$$(grep -c '^FAIL' $(OUT)/cases/die_off_grid.log)" -eq 1 || \
+	  { echo "check_floorplan failed the widened die on more than its width"; exit 1; }
 
 # ABSTRACT
 # The abstract and its pin table against the database they were written from: pins, the reserved M7 tracks, and

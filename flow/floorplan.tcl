@@ -20,10 +20,11 @@ set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
 # The core is frozen with the RTL (floorplan section of the specification): 3717 sites by 595 rows, from the frozen
-# netlist's cells and macros at 53% utilization and 1.25:1. The die keeps a 2.16 um margin east and west, and is
-# trimmed north and south to 1.25:1 on the manufacturing grid (205.038 x 164.030 um). The rows must start on a
-# multiple of their height from the die's edge, so the south margin is 1.62 um and the north one 1.76 um. The areas
-# are still summed for the report.
+# netlist's cells and macros at 53% utilization and 1.25:1. Tiles abut east to west in a row, so the die width is a
+# whole number of the reserved M7 tracks' period (3 x 0.064 um): the west margin is 2.16 um and the east one
+# 2.178 um, for a die of 205.056 um, 1068 periods. The die is then trimmed north and south to 1.25:1 on the
+# manufacturing grid (205.056 x 164.045 um). The rows must start on a multiple of their height from the die's edge,
+# so the south margin is 1.62 um and the north one 1.775 um. The areas are still summed for the report.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -40,14 +41,15 @@ set row_height 0.27
 set core_width [expr {3717 * $site_width}]
 set core_height [expr {595 * $row_height}]
 set margin_x 2.16
+set margin_east 2.178
 set margin_south 1.62
-set margin_north 1.76
+set margin_north 1.775
 set core_x0 $margin_x
 set core_y0 $margin_south
 set core_x1 [expr {$margin_x + $core_width}]
 set core_y1 [expr {$margin_south + $core_height}]
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_north}]] \
+  -die_area [list 0 0 [expr {$core_x1 + $margin_east}] [expr {$core_y1 + $margin_north}]] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 utl::info FLW 20 [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um." \
   $cell_area $macro_area $core_width $core_height]

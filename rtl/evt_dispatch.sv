@@ -43,6 +43,7 @@ module evt_dispatch
   input  logic [LANES-1:0]              yield_bank,
   input  logic [LANES-1:0]              drained,
   input  logic [LANES-1:0]              drained_bank,
+  input  logic [LANES-1:0]              held,             // the lane's activation waits for a window store
 
   // CONTEXT STORE
   output logic                          ctx_ren,
@@ -214,7 +215,9 @@ module evt_dispatch
       else begin
         target_bank[l] = cur_bank_next[l];
       end
-      idle_ok_next[l] = ~slot_full_next[l] & ~busy_next[l][target_bank[l]];
+      // A lane whose activation waits for a window store takes no idle thread, which would wait
+      // behind that store.
+      idle_ok_next[l] = ~slot_full_next[l] & ~busy_next[l][target_bank[l]] & ~held[l];
     end
   end
 

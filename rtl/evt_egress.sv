@@ -14,6 +14,8 @@ module evt_egress
   input  logic [LANES-1:0][31:0]        win_data,
   input  logic [LANES-1:0][TID_W-1:0]   win_thread,
   output logic [LANES-1:0]              win_ready,
+  output logic [LANES-1:0]              msg_clear,        // flops: the lane holds no message
+  output logic [LANES-1:0]              mem_clear,        // flops: the lane holds no memory request
 
   // INSTRUCTION FILLS
   input  logic                          fill_req,
@@ -37,19 +39,38 @@ module evt_egress
 );
 
   // STAGING
+  // SEND_OP0 to SEND_OP3 and SEND_LO stay in the staging words across activations. A SEND_HI copies
+  // them with its own word into the lane's outgoing message of the staged class, so each lane holds
+  // at most one message of each class and one memory request, and no kind waits for another.
   logic [LANES-1:0][3:0][31:0]    send_op;
   logic [LANES-1:0][31:0]         send_lo;
-  logic [LANES-1:0][31:0]         send_hi;
+  logic [LANES-1:0]               send_class;      // class of the staged event word
+  logic [LANES-1:0][1:0][3:0][31:0] out_op;
+  logic [LANES-1:0][1:0][63:0]    out_event;
+  logic [LANES-1:0][1:0]          msg_pending;     // the lane's outgoing message of class c waits
   logic [LANES-1:0][31:2]         mem_addr;
-  logic [LANES-1:0]               msg_pending;
   logic [LANES-1:0]               mem_pending;
   logic [LANES-1:0]               mem_read;
   logic [LANES-1:0][31:0]         mem_data;
   logic [LANES-1:0][TID_W-1:0]    mem_thread;
   logic [LANES-1:0]               accept;
+  logic [LANES-1:0]               hi_ready;        // flops: a SEND_HI would be taken now
+  logic [LANES-1:0]               mem_ready;       // flops: a memory store would be taken now
+  logic [LANES-1:0]               is_hi;
+  logic [LANES-1:0]               is_mem;
 
-  // The staged words of a pending request are read again for its body flit, so a lane takes no
-  // window store until both of its pending packets have left.
+  // A SEND_HI waits while the lane's message of the staged class has not left, and MEM_ADDR,
+  // MEM_READ and MEM_WRITE wait while the lane's memory request has not left, because their words
+  // are read again for the head and body flits. Other window stores are always taken.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      send_class[l] = send_lo[l][EV_THREAD_LSB +: EV_THREAD_W] == TID_ALLOC;
+      is_hi[l] = win_index[l] == WIN_SEND_HI;
+      is_mem[l] = (win_index[l] == WIN_MEM_ADDR) | (win_index[l] == WIN_MEM_READ) | (win_index[l] == WIN_MEM_WRITE);
+      win_ready[l] = is_hi[l] ? hi_ready[l] : is_mem[l] ? mem_ready[l] : 1'b1;
+    end
+  end
+
   assign accept = win_valid & win_ready;
 
   always_ff @(posedge clk) begin
@@ -61,7 +82,10 @@ module evt_egress
           WIN_SEND_OP2: send_op[l][2] <= win_data[l];
           WIN_SEND_OP3: send_op[l][3] <= win_data[l];
           WIN_SEND_LO: send_lo[l] <= win_data[l];
-          WIN_SEND_HI: send_hi[l] <= win_data[l];
+          WIN_SEND_HI: begin
+            out_op[l][send_class[l]] <= send_op[l];
+            out_event[l][send_class[l]] <= {win_data[l], send_lo[l]};
+          end
           WIN_MEM_ADDR: mem_addr[l] <= win_data[l][31:2];
           WIN_MEM_READ,
           WIN_MEM_WRITE: begin
@@ -76,36 +100,38 @@ module evt_egress
   end
 
   // MESSAGE ARBITRATION
+  // The sources are the lanes' outgoing messages, source 2 * lane + class, served in round-robin
+  // order among those whose class holds a credit.
+  localparam int SOURCES = 2 * LANES;
+
   logic               msg_valid_q;
   logic               msg_head_q;
   logic               msg_class_q;
   logic [FLIT_W-1:0]  msg_data_q;
-  logic               msg_body;               // the body of msg_lane goes next
-  logic [1:0]         msg_lane;
-  logic [1:0]         msg_last;
+  logic               msg_body;               // the body of msg_source goes next
+  logic [2:0]         msg_source;
+  logic [2:0]         msg_last;
   logic [1:0][2:0]    msg_credits;
   logic [1:0]         msg_credit_in;
   logic               msg_free;
-  logic [LANES-1:0]   msg_class_of;
-  logic [LANES-1:0]   msg_eligible;
+  logic [SOURCES-1:0] msg_eligible;
   logic               msg_found;
-  logic [1:0]         msg_pick;
+  logic [2:0]         msg_pick;
   logic               msg_start;
   logic               msg_body_go;
 
   assign msg_free = ~msg_valid_q | msg_out_ready;
 
   always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      msg_class_of[l] = send_lo[l][EV_THREAD_LSB +: EV_THREAD_W] == TID_ALLOC;
-      msg_eligible[l] = msg_pending[l] & (msg_credits[msg_class_of[l]] >= 3'd2);
+    for (int s = 0; s < SOURCES; s++) begin
+      msg_eligible[s] = msg_pending[s / 2][s % 2] & (msg_credits[s % 2] >= 3'd2);
     end
     msg_found = 1'b0;
     msg_pick = msg_last;
-    for (int offset = LANES; offset >= 1; offset--) begin
-      if (msg_eligible[(int'(msg_last) + offset) % LANES]) begin
+    for (int offset = SOURCES; offset >= 1; offset--) begin
+      if (msg_eligible[(int'(msg_last) + offset) % SOURCES]) begin
         msg_found = 1'b1;
-        msg_pick = 2'((int'(msg_last) + offset) % LANES);
+        msg_pick = 3'((int'(msg_last) + offset) % SOURCES);
       end
     end
   end
@@ -117,7 +143,7 @@ module evt_egress
     if (!rst_n) begin
       msg_valid_q <= 1'b0;
       msg_body <= 1'b0;
-      msg_last <= 2'(LANES - 1);
+      msg_last <= 3'(SOURCES - 1);
       msg_credits <= {2{3'(CREDITS)}};
       msg_credit_in <= '0;
     end
@@ -125,7 +151,7 @@ module evt_egress
       msg_credit_in <= msg_out_credit;
       for (int c = 0; c < 2; c++) begin
         msg_credits[c] <= msg_credits[c] + 3'(msg_credit_in[c])
-                        - ((msg_start && msg_class_of[msg_pick] == 1'(c)) ? 3'd2 : 3'd0);
+                        - ((msg_start && msg_pick[0] == 1'(c)) ? 3'd2 : 3'd0);
       end
       if (msg_free) begin
         msg_valid_q <= msg_body | msg_found;
@@ -140,13 +166,13 @@ module evt_egress
   always_ff @(posedge clk) begin
     if (msg_body_go) begin
       msg_head_q <= 1'b0;
-      msg_data_q <= send_op[msg_lane];
+      msg_data_q <= out_op[msg_source[2:1]][msg_source[0]];
     end
     else if (msg_start) begin
       msg_head_q <= 1'b1;
-      msg_class_q <= msg_class_of[msg_pick];
-      msg_data_q <= {64'd0, send_hi[msg_pick], send_lo[msg_pick]};
-      msg_lane <= msg_pick;
+      msg_class_q <= msg_pick[0];
+      msg_data_q <= {64'd0, out_event[msg_pick[2:1]][msg_pick[0]]};
+      msg_source <= msg_pick;
     end
   end
 
@@ -266,15 +292,20 @@ module evt_egress
   assign mem_req_data = mem_data_q;
 
   // PENDING REQUESTS AND WINDOW READY
-  logic [LANES-1:0] msg_pending_next;
-  logic [LANES-1:0] mem_pending_next;
+  logic [LANES-1:0][1:0] msg_pending_next;
+  logic [LANES-1:0]      mem_pending_next;
+  logic [LANES-1:0]      class_next;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      msg_pending_next[l] = (msg_pending[l] & ~(msg_body_go & (msg_lane == 2'(l))))
-                          | (accept[l] & (win_index[l] == WIN_SEND_HI));
+      for (int c = 0; c < 2; c++) begin
+        msg_pending_next[l][c] = (msg_pending[l][c] & ~(msg_body_go & (msg_source == 3'(2 * l + c))))
+                               | (accept[l] & is_hi[l] & (send_class[l] == 1'(c)));
+      end
       mem_pending_next[l] = (mem_pending[l] & ~(mem_body_go & mem_body_lane_valid & (mem_lane == 2'(l))))
                           | (accept[l] & ((win_index[l] == WIN_MEM_READ) | (win_index[l] == WIN_MEM_WRITE)));
+      class_next[l] = (accept[l] & (win_index[l] == WIN_SEND_LO))
+                    ? (win_data[l][EV_THREAD_LSB +: EV_THREAD_W] == TID_ALLOC) : send_class[l];
     end
   end
 
@@ -282,13 +313,21 @@ module evt_egress
     if (!rst_n) begin
       msg_pending <= '0;
       mem_pending <= '0;
-      win_ready <= '0;
+      hi_ready <= '0;
+      mem_ready <= '0;
+      msg_clear <= '0;
     end
     else begin
       msg_pending <= msg_pending_next;
       mem_pending <= mem_pending_next;
-      win_ready <= ~(msg_pending_next | mem_pending_next);
+      for (int l = 0; l < LANES; l++) begin
+        hi_ready[l] <= ~msg_pending_next[l][class_next[l]];
+        msg_clear[l] <= ~|msg_pending_next[l];
+      end
+      mem_ready <= ~mem_pending_next;
     end
   end
+
+  assign mem_clear = mem_ready;
 
 endmodule

@@ -257,9 +257,17 @@ module evt_fetch
     assign critical[lane] = critical_for[if_req[lane]];
     assign write = write_for[if_req[lane]];
 
+    // A fill rewrites its cache index, so every buffer that copies that index is emptied, a buffer
+    // written in the fill's cycle from the read before it too.
     for (genvar slot = 0; slot < BUFFERS; slot++) begin : g_buffer
+      logic [7:0] index_after;
+
+      assign index_after = write[slot] ? read_line[7:0] : buffer_line[lane][slot][7:0];
+
       always_ff @(posedge clk) begin
         if (!rst_n) begin
+          buffer_valid[lane][slot] <= 1'b0;
+        end else if (fill_valid && index_after == fill_line[7:0]) begin
           buffer_valid[lane][slot] <= 1'b0;
         end else if (write[slot]) begin
           buffer_valid[lane][slot] <= 1'b1;

@@ -57,6 +57,9 @@ module evt_lane
   output logic [31:0]          win_data,
   output logic [TID_W-1:0]     win_thread,
   input  logic                 win_ready,
+  input  logic                 msg_clear,
+  input  logic                 mem_clear,
+  output logic                 held,
   output logic                 err_second_read,
   output logic                 retire
 );
@@ -104,6 +107,8 @@ module evt_lane
   logic                execute_store;
   logic                execute_base_x0;
   logic                execute_mem_read_x0;
+  logic                execute_hi_x0;        // SEND_HI through x0
+  logic                execute_mem_x0;       // MEM_ADDR, MEM_READ or MEM_WRITE through x0
   logic [3:0]          execute_rd;
   logic                execute_rd_enable;
   logic                execute_bank;
@@ -278,6 +283,8 @@ module evt_lane
   logic window_x0;
   logic decode_term;
   logic decode_mem_read;
+  logic decode_hi;
+  logic decode_mem;
 
   assign is_lui = opcode == OP_LUI;
   assign is_auipc = opcode == OP_AUIPC;
@@ -294,6 +301,8 @@ module evt_lane
   assign decode_yield = decode_yield_held;
   assign decode_term = imm_s[2];
   assign decode_mem_read = window_x0 & (imm_s[7:2] == WIN_MEM_READ);
+  assign decode_hi = window_x0 & (imm_s[7:2] == WIN_SEND_HI);
+  assign decode_mem = window_x0 & ((imm_s[7:2] == WIN_MEM_ADDR) | (imm_s[7:2] == WIN_MEM_READ) | (imm_s[7:2] == WIN_MEM_WRITE));
 
   assign uses_rs1 = is_jalr | is_branch | is_load | is_store | is_imm | is_reg;
   assign uses_rs2 = is_branch | is_reg | (is_store & ~decode_yield);
@@ -346,7 +355,19 @@ module evt_lane
   // access or a store through a base register it waits one cycle more. It reads x0 alone, so it
   // never meets a load hazard.
   assign memory_may_wait = memory_valid & (memory_scratchpad | (memory_send & ~win_ready));
-  assign decode_yield_go = decode_valid & decode_yield & ~redirect & ~execute_unsafe & ~(execute_valid & memory_may_wait);
+  // An activation ends only when none of its window stores can still wait, so the next activation
+  // never waits behind one. A store through x0 in execute is taken in the next cycle when the flops
+  // of the egress show no packet of its kind in the lane and the store in memory makes none. The
+  // dispatcher gives no idle thread to a lane held this way.
+  logic memory_hi;
+  logic memory_mem_packet;
+
+  assign memory_hi = memory_valid & memory_send & (win_index == WIN_SEND_HI);
+  assign memory_mem_packet = memory_valid & memory_send & ((win_index == WIN_MEM_READ) | (win_index == WIN_MEM_WRITE));
+  assign held = (memory_valid & memory_send & ~win_ready)
+              | (execute_valid & execute_hi_x0 & ~(msg_clear & ~memory_hi))
+              | (execute_valid & execute_mem_x0 & ~(mem_clear & ~memory_mem_packet));
+  assign decode_yield_go = decode_valid & decode_yield & ~redirect & ~execute_unsafe & ~(execute_valid & memory_may_wait) & ~held;
   assign decode_go = decode_yield ? decode_yield_go : decode_valid & execute_free & ~hazard & ~redirect;
 
   // EXECUTE REGISTERS
@@ -378,6 +399,8 @@ module evt_lane
       execute_store <= is_store;
       execute_base_x0 <= rs1 == 4'd0;
       execute_mem_read_x0 <= decode_mem_read;
+      execute_hi_x0 <= decode_hi;
+      execute_mem_x0 <= decode_mem;
       execute_rd <= rd;
       execute_rd_enable <= keep_write(writes_rd, rd, current_bank);
       execute_bank <= current_bank;

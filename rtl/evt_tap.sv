@@ -91,13 +91,24 @@ module evt_tap
   // DATA REGISTERS
   // One shift register serves every instruction, with tdi entering at the selected length.
   logic [31:0] dr;
+  logic [18:0] status_sync;
+  logic [18:0] status_last;
   logic [18:0] status_tck;
 
   evt_sync #(.WIDTH(19)) u_status_sync (
     .clk (tck),
     .d   (bist_status),
-    .q   (status_tck)
+    .q   (status_sync)
   );
+
+  // Several status bits change on one clk edge, and each bit's synchronizer may settle on either
+  // side of it. A sample taken while they settle differs from the next one, so only a value that two
+  // successive samples agree on is kept, and Capture-DR reads a state that BIST_STATUS held.
+  always_ff @(posedge tck) begin
+    status_last <= status_sync;
+    if (status_sync == status_last)
+      status_tck <= status_sync;
+  end
 
   always_ff @(posedge tck) begin
     if (state == CAPTURE_DR) begin

@@ -157,6 +157,9 @@ module evt_tile
   logic [LANES-1:0][31:0]        win_data;
   logic [LANES-1:0][TID_W-1:0]   win_thread;
   logic [LANES-1:0]              win_ready;
+  logic [LANES-1:0]              msg_clear;
+  logic [LANES-1:0]              mem_clear;
+  logic [LANES-1:0]              lane_held;
   logic [LANES-1:0]              err_second_read;
 
   // LANE TO FETCH AND SCRATCHPAD
@@ -362,6 +365,7 @@ module evt_tile
     .yield_bank       (lane_yield_bank),
     .drained          (lane_drained),
     .drained_bank     (lane_drained_bank),
+    .held             (lane_held),
     .ctx_ren          (ctx_ren),
     .ctx_raddr        (ctx_raddr),
     .ctx_rdata        (ctx_rdata),
@@ -396,6 +400,8 @@ module evt_tile
     .win_data         (win_data),
     .win_thread       (win_thread),
     .win_ready        (win_ready),
+    .msg_clear        (msg_clear),
+    .mem_clear        (mem_clear),
     .fill_req         (fill_req),
     .fill_req_line    (fill_req_line),
     .fill_ack         (fill_ack),
@@ -461,6 +467,9 @@ module evt_tile
       .win_data         (win_data[lane]),
       .win_thread       (win_thread[lane]),
       .win_ready        (win_ready[lane]),
+      .msg_clear        (msg_clear[lane]),
+      .mem_clear        (mem_clear[lane]),
+      .held             (lane_held[lane]),
       .err_second_read  (err_second_read[lane]),
       .retire           (cnt_retire[lane])
     );

@@ -24,6 +24,16 @@ if {abs($aspect - 1.25) > 0.02} {
   fail [format "core aspect %.3f, target 1.25" $aspect]
 }
 
+# Tiles abut in a row, so the die width must be a whole number of periods of the reserved M7 tracks (every third
+# track), or the next tile's reserved tracks leave the chip's M7 grid.
+set m7_layer [$tech findLayer M7]
+lassign [[$block findTrackGrid $m7_layer] getGridPatternX 0] m7_origin_x m7_count_x m7_pitch_x
+set reserved_period [expr {3 * $m7_pitch_x}]
+if {[$die dx] % $reserved_period != 0} {
+  fail [format "die width %.3f um is not a whole number of reserved M7 track periods (%.3f um), %.3f um over" \
+    [um [$die dx]] [um $reserved_period] [um [expr {[$die dx] % $reserved_period}]]]
+}
+
 # The floorplan stage records its utilization of standard cells and macros over the core.
 set property [odb::dbDoubleProperty_find $block floorplan_utilization]
 if {$property eq "NULL"} {

@@ -80,7 +80,7 @@ reason = "BIST start and abort requests are held for a tck period, many clk cycl
 scheme = "synchroniser"
 from = ["u_mbist.*"]
 to = ["u_tap.u_status_sync.stage1"]
-reason = "BIST status crosses into tck through evt_sync, one bit each, and changes only when BIST starts, ends or finds a fault"
+reason = "BIST status crosses into tck through evt_sync, one flop each. Bits that change on one clk edge may settle on either side of it, so the TAP keeps a value only when two successive synchronized samples agree, and Capture-DR loads the kept value. The status changes when BIST starts, ends, aborts or finds a fault; these lie more than a tck period apart, an abort just after a start aside, so a sample taken while bits settle is followed by a settled one that differs from it, and it is not kept"
 
 # MUTANTS
 [[mutants.keep]]
