@@ -70,7 +70,8 @@ The chip divides ``clk`` by two for its AXI fabric and sends its divider's outpu
 ``cfg_phase``, high in each ``clk`` cycle that begins with a rising edge of the chip's
 ``cfg_clk``. The tile registers ``cfg_phase`` at the pin and gates its own ``cfg_clk`` from it,
 so both rise on the same ``clk`` edge. The AXI master must run on that divided clock, and
-``cfg_phase`` must be timed like any other ``clk`` input.
+``cfg_phase`` must be timed like any other ``clk`` input. The phase of ``cfg_phase`` may change
+only while ``rst_n`` is low, at least two ``clk`` cycles before ``rst_n`` rises.
 
 Resets
 ------

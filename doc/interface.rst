@@ -140,7 +140,8 @@ thread ID.
      - 1
      - ``clk``
      - the chip's ``cfg_clk`` divider output, high in each ``clk`` cycle that begins with a
-       rising edge of the chip's ``cfg_clk``
+       rising edge of the chip's ``cfg_clk``. Its phase may change only while ``rst_n`` is low, at
+       least two ``clk`` cycles before ``rst_n`` rises.
    * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``
      - in, out, in
      -
@@ -208,7 +209,8 @@ operand 3 in ``data[127:96]``.
    * - 40:32
      - destination tile
    * - others
-     - reserved, sent as zero, not checked
+     - reserved, not checked. The tile sends the staged words unchanged, so software writes the
+       reserved bits as zero.
 
 The destination tile is not checked on receipt. Packets of the two classes can interleave flit by
 flit. Within a class, a body that arrives without a head is dropped and sets ``BAD_FRAME``, and a
@@ -236,7 +238,7 @@ with the response.
      - continuation event word (reads only, else zero)
 
 The request's body is zero for reads and fills and carries the write data in ``data[31:0]`` for
-writes. Writes are posted and get no response. The response's body carries the 16 bytes of the
+writes. Other bits of a request are zero. Writes are posted and get no response. The response's body carries the 16 bytes of the
 line, the byte at the line's address in ``data[7:0]``.
 
 A read response becomes an event. Its thread and entry point come from the continuation word and
@@ -375,8 +377,10 @@ unknown encodings execute as no-operations. A thread starts at byte address ``en
 Loads and stores address the scratchpad with bits 12:0 of the address, so higher bits are
 ignored. A word access ignores address bits 1:0 and a halfword access bit 0. A word load from
 ``0xFFFF_F840`` (``THREAD_ID``) returns the current thread's ID and one from ``0xFFFF_F844``
-(``TILE_ID``) the ``TILE_ID`` register. Other loads from the window return zero. Stores into the
-window act as follows, whatever their width:
+(``TILE_ID``) the ``TILE_ID`` register. Other loads from the window return zero. The window is
+``0xFFFF_F800`` to ``0xFFFF_FFFF``, and no load or store there reaches the scratchpad. Stores into
+the window act as follows, whatever their width. A store of any width stages the whole source
+register.
 
 .. list-table:: Register window (byte address ``0xFFFF_F800`` + offset, for each lane)
    :header-rows: 1
@@ -417,8 +421,27 @@ read. A second one is dropped and sets ``SECOND_READ``. The continuation word of
 the entry point, an operand count of 4, the current thread and this tile's ``TILE_ID``. Stores
 with base register x0 are recognised in decode, so a yield switches fetch at once. A window store
 through any other base register is found in execute and squashes the younger instructions as a
-taken branch does. A lane waits in the memory stage while its send, read or write cannot be
-accepted.
+taken branch does.
+
+Each lane holds up to two messages, one in its staging words and one outgoing, and one memory
+request. A ``SEND_HI`` copies the staged words and its own into the outgoing message when that is
+free. Otherwise its message stays in the staging words until it leaves, or until the outgoing
+message leaves and it moves there. A lane holds at most one message of each class. Window stores
+wait in the memory stage as follows:
+
+- ``SEND_HI`` waits while the lane holds a message of the staged class, or a message in its
+  staging words.
+- ``SEND_OP0`` to ``SEND_OP3`` and ``SEND_LO`` wait while the staging words hold a message.
+- ``MEM_ADDR``, ``MEM_READ`` and ``MEM_WRITE`` wait while the lane's memory request has not left.
+- Other window stores never wait.
+
+A store thus waits at most until a message of its own class, or the memory request, leaves. The
+younger instructions wait behind a waiting store, so within one activation a packet can wait
+behind an earlier packet of the other class or port.
+
+A yield ends the activation only when none of its window stores can still wait, and its packets
+may leave after it has ended. A lane whose activation waits for a window store is given no idle
+thread. An event already in the lane's slot, or a later event of the same thread, waits with it.
 
 Scratchpad
 ~~~~~~~~~~
@@ -435,15 +458,23 @@ Instruction cache
 The instruction cache is direct mapped, 256 lines of 16 bytes, with tags and valid bits in flops,
 so it covers 4 KB of the 64 KB code window. A miss requests a fill at ``CODE_BASE + (pc & 0xFFF0)``.
 Fills take priority over lane reads of the cache. The cache is not coherent with memory writes.
-It is emptied by ``rst_n`` only.
+It is emptied by ``rst_n`` only. One fill is outstanding at a time for the whole tile. A lane
+always runs what the last fill of a line wrote, since the copies that lanes hold of a cache line
+are dropped when a fill rewrites it.
 
 Egress
 ~~~~~~
 
-``msg_out`` serves lanes in round-robin order among those whose message class holds a credit, so a
-message of one class never waits behind the other class. ``mem_req`` serves instruction fills
-first and then lanes in round-robin order. Each message and memory request leaves as two
-consecutive flits. The tile's credit counters start at 4 per class after ``rst_n``.
+``msg_out`` serves the lanes' messages, up to two for each lane, in round-robin order among those
+whose class holds a credit. A message that a lane has taken therefore never waits for a credit of
+the other class. ``mem_req`` serves instruction fills first
+and then the lanes' memory requests in round-robin order. Each message and memory request leaves
+as two consecutive flits. The tile's credit counters start at 4 per class after ``rst_n``.
+
+A lane's messages of one class leave in the order of their ``SEND_HI`` stores, and its memory
+requests in program order. Other packets can leave in either order. A message can pass an earlier
+message of the other class or an earlier memory request of its activation, and packets of
+activations on different lanes, even of one thread, are not ordered.
 
 Latency
 ~~~~~~~
@@ -490,7 +521,7 @@ Counters and error flags are kept in the ``clk`` domain, so no event is missed b
      - ``TILE_ID``
      - RW
      - 0
-     - bits 8:0, this tile's mesh number
+     - bits 8:0, this tile's mesh number. Bits 31:9 read zero.
    * - 0x008
      - ``CODE_BASE``
      - RW
@@ -520,7 +551,7 @@ Counters and error flags are kept in the ``clk`` domain, so no event is missed b
      - ``DROP_COUNT``
      - RO
      - 0
-     - events dropped
+     - events dropped that set ``DEAD_THREAD``, ``BAD_THREAD`` or ``BAD_CLASS``
    * - 0x028
      - ``STALE_COUNT``
      - RO
@@ -535,7 +566,8 @@ Counters and error flags are kept in the ``clk`` domain, so no event is missed b
      - ``INSTR_COUNT``
      - RO
      - 0
-     - instructions retired, all lanes
+     - instructions retired, all lanes. Every instruction that executes counts once, the yield
+       store, no-operations and a dropped second read included.
    * - 0x034
      - ``CYCLE_COUNT``
      - RO
@@ -576,8 +608,10 @@ A register write takes effect for requests made after its response.
      - a body flit without a head
 
 The AXI slave takes one write and one read at a time. Write address and data can arrive in either
-order, and the response follows both. A read and a write to one register in the same cycle
-return the old value.
+order, and the response follows both. Writes honour ``axi_wstrb``. An address whose bits 1:0 are
+not zero is unused. A read and a write to one register in the same cycle return the old value,
+and a read whose address is taken before a write's response returns the value before or after
+that write.
 
 Memory BIST
 -----------
@@ -592,7 +626,8 @@ fetch stop. After BIST ends or is aborted, the core and its message and memory p
 until the next ``rst_n``, which also resets the port logic of the router and gateway, so no
 credit is lost on either side. The results stay readable on AXI and the TAP until then. A start
 while BIST runs or while the core is held is ignored. An abort stops the controller, sets done
-and leaves the fail flags of the run so far.
+and leaves the fail flags of the run so far. An abort while BIST is not running has no effect, and
+a write of both bits starts BIST.
 
 .. list-table:: Macro numbers in the fail flags
    :header-rows: 1
@@ -632,7 +667,8 @@ takes it only in those two states.
      - 32 bits, captured
    * - 0x8
      - ``BIST_CTRL``
-     - 2 bits. Update-DR with bit 0 set starts BIST, with bit 1 set aborts it.
+     - 2 bits. Capture-DR loads zero. Update-DR with bit 0 set starts BIST, with bit 1 set
+       aborts it.
    * - 0x9
      - ``BIST_STATUS``
      - 19 bits, captured, as in the AXI register
@@ -658,7 +694,8 @@ Resets
        after release.
    * - ``trst_n`` alone
      - The TAP enters Test-Logic-Reset with ``IDCODE`` selected. A running BIST is aborted. The
-       core keeps running and its traffic is untouched.
+       core keeps running and its traffic is untouched. Test-Logic-Reset reached through ``tms``
+       does not abort BIST; only ``trst_n`` does.
 
 The generation is 4 bits and is not cleared by reset, so it has no defined value at power-up.
 

@@ -248,8 +248,8 @@ We build the load as follows:
 - Every store goes to row 0, which stays in both row buffers. No store waits for a write-back, and
   the buffer is written back in the cycles without a load. Loads read other rows and always reach
   the macro.
-- Window stores that make a packet stand at least four instructions apart, because the lane's
-  window takes no store until its last packet has left.
+- Window stores that make a packet stand at least four instructions apart, so the lane's last
+  packet of that kind has left before the next one is stored and no store waits.
 - The gateway answers reads after 30 to 60 cycles, when the reading activation has ended, so no
   response waits at the queue head for the lane that owns its thread. Operands, line data, write
   data, addresses and the thread fields of replies are random.

@@ -85,7 +85,9 @@ before it is wanted.
 ``fill_req`` and ``fill_req_line`` (address bits 15:4 in the code window) stay high until
 ``fill_ack``, which egress gives in the cycle it takes the request. ``fill_valid``,
 ``fill_line`` and ``fill_data`` come from ingress for one cycle, and fetch writes the line and its
-tag at the end of that cycle.
+tag at the end of that cycle. At the same edge it empties every line buffer of every lane that
+holds a line of the filled cache index, including one written at that edge from the read before
+the fill.
 
 Lanes and scratchpad
 --------------------
@@ -101,8 +103,12 @@ Lanes and egress
 
 A lane's memory stage raises ``win_valid`` for every window store other than ``YIELD`` and
 ``YIELD_TERM``, with the word index of its offset (``win_index``, offset bits 7:2), the data and
-the current thread, and holds them until ``win_ready``. ``win_ready`` comes from flops of the
-egress, so it does not depend on ``win_valid`` in the same cycle. A second ``MEM_READ`` in one
+the current thread, and holds them until ``win_ready``. ``win_ready`` is decoded from
+``win_index`` and flops of the egress, so it does not depend on ``win_valid`` in the same cycle.
+The egress also gives each lane ``msg_clear`` and ``mem_clear`` from flops, high while the lane
+holds no message or no memory request. A yield in decode waits while a store in execute could
+wait in the next cycle by these flops, or while the store in memory waits, and the lane raises
+``held`` to the dispatcher meanwhile, which then gives it no idle thread. A second ``MEM_READ`` in one
 activation is not passed on, and the lane raises ``err_second_read`` for one cycle.
 
 Macros and BIST

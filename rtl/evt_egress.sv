@@ -39,39 +39,50 @@ module evt_egress
 );
 
   // STAGING
-  // SEND_OP0 to SEND_OP3 and SEND_LO stay in the staging words across activations. A SEND_HI copies
-  // them with its own word into the lane's outgoing message of the staged class, so each lane holds
-  // at most one message of each class and one memory request, and no kind waits for another.
+  // Each lane has two message buffers, the staging words and one outgoing message. A SEND_HI copies
+  // the staged words into the outgoing message when that is free, and otherwise leaves its message
+  // in the staging words, which then take no store until it leaves or moves to the outgoing
+  // message. A lane thus holds at most one message of each class, and a store waits at most until
+  // a message of its own class leaves.
   logic [LANES-1:0][3:0][31:0]    send_op;
   logic [LANES-1:0][31:0]         send_lo;
+  logic [LANES-1:0][31:0]         send_hi;
   logic [LANES-1:0]               send_class;      // class of the staged event word
-  logic [LANES-1:0][1:0][3:0][31:0] out_op;
-  logic [LANES-1:0][1:0][63:0]    out_event;
-  logic [LANES-1:0][1:0]          msg_pending;     // the lane's outgoing message of class c waits
+  logic [LANES-1:0]               staged_pending;  // the staging words hold a message to send
+  logic [LANES-1:0][3:0][31:0]    out_op;
+  logic [LANES-1:0][63:0]         out_event;
+  logic [LANES-1:0]               out_class;
+  logic [LANES-1:0]               out_pending;
+  logic [LANES-1:0]               move;            // staged message into the free outgoing one
   logic [LANES-1:0][31:2]         mem_addr;
   logic [LANES-1:0]               mem_pending;
   logic [LANES-1:0]               mem_read;
   logic [LANES-1:0][31:0]         mem_data;
   logic [LANES-1:0][TID_W-1:0]    mem_thread;
   logic [LANES-1:0]               accept;
+  logic [LANES-1:0]               accept_hi;
   logic [LANES-1:0]               hi_ready;        // flops: a SEND_HI would be taken now
+  logic [LANES-1:0]               stage_ready;     // flops: a staging store would be taken now
   logic [LANES-1:0]               mem_ready;       // flops: a memory store would be taken now
   logic [LANES-1:0]               is_hi;
+  logic [LANES-1:0]               is_stage;
   logic [LANES-1:0]               is_mem;
 
-  // A SEND_HI waits while the lane's message of the staged class has not left, and MEM_ADDR,
-  // MEM_READ and MEM_WRITE wait while the lane's memory request has not left, because their words
-  // are read again for the head and body flits. Other window stores are always taken.
+  // MEM_ADDR, MEM_READ and MEM_WRITE wait while the lane's memory request has not left, because
+  // their words are read again for the head and body flits.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       send_class[l] = send_lo[l][EV_THREAD_LSB +: EV_THREAD_W] == TID_ALLOC;
       is_hi[l] = win_index[l] == WIN_SEND_HI;
+      is_stage[l] = (win_index[l][5:3] == 3'd0) & (win_index[l][2:0] <= 3'd4);
       is_mem[l] = (win_index[l] == WIN_MEM_ADDR) | (win_index[l] == WIN_MEM_READ) | (win_index[l] == WIN_MEM_WRITE);
-      win_ready[l] = is_hi[l] ? hi_ready[l] : is_mem[l] ? mem_ready[l] : 1'b1;
+      win_ready[l] = is_hi[l] ? hi_ready[l] : is_stage[l] ? stage_ready[l] : is_mem[l] ? mem_ready[l] : 1'b1;
+      move[l] = staged_pending[l] & ~out_pending[l];
     end
   end
 
   assign accept = win_valid & win_ready;
+  assign accept_hi = accept & is_hi;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
@@ -82,10 +93,7 @@ module evt_egress
           WIN_SEND_OP2: send_op[l][2] <= win_data[l];
           WIN_SEND_OP3: send_op[l][3] <= win_data[l];
           WIN_SEND_LO: send_lo[l] <= win_data[l];
-          WIN_SEND_HI: begin
-            out_op[l][send_class[l]] <= send_op[l];
-            out_event[l][send_class[l]] <= {win_data[l], send_lo[l]};
-          end
+          WIN_SEND_HI: send_hi[l] <= win_data[l];
           WIN_MEM_ADDR: mem_addr[l] <= win_data[l][31:2];
           WIN_MEM_READ,
           WIN_MEM_WRITE: begin
@@ -96,12 +104,18 @@ module evt_egress
           default: ;
         endcase
       end
+      if ((accept_hi[l] && !out_pending[l]) || move[l]) begin
+        out_op[l] <= send_op[l];
+        out_event[l] <= {accept_hi[l] ? win_data[l] : send_hi[l], send_lo[l]};
+        out_class[l] <= send_class[l];
+      end
     end
   end
 
   // MESSAGE ARBITRATION
-  // The sources are the lanes' outgoing messages, source 2 * lane + class, served in round-robin
-  // order among those whose class holds a credit.
+  // The sources are the lanes' outgoing messages (source 2 * lane) and the staged messages that
+  // wait beside them (source 2 * lane + 1), served in round-robin order among those whose class
+  // holds a credit.
   localparam int SOURCES = 2 * LANES;
 
   logic               msg_valid_q;
@@ -114,6 +128,7 @@ module evt_egress
   logic [1:0][2:0]    msg_credits;
   logic [1:0]         msg_credit_in;
   logic               msg_free;
+  logic [SOURCES-1:0] source_class;
   logic [SOURCES-1:0] msg_eligible;
   logic               msg_found;
   logic [2:0]         msg_pick;
@@ -123,8 +138,11 @@ module evt_egress
   assign msg_free = ~msg_valid_q | msg_out_ready;
 
   always_comb begin
-    for (int s = 0; s < SOURCES; s++) begin
-      msg_eligible[s] = msg_pending[s / 2][s % 2] & (msg_credits[s % 2] >= 3'd2);
+    for (int l = 0; l < LANES; l++) begin
+      source_class[2 * l] = out_class[l];
+      source_class[2 * l + 1] = send_class[l];
+      msg_eligible[2 * l] = out_pending[l] & (msg_credits[out_class[l]] >= 3'd2);
+      msg_eligible[2 * l + 1] = staged_pending[l] & out_pending[l] & (msg_credits[send_class[l]] >= 3'd2);
     end
     msg_found = 1'b0;
     msg_pick = msg_last;
@@ -151,7 +169,7 @@ module evt_egress
       msg_credit_in <= msg_out_credit;
       for (int c = 0; c < 2; c++) begin
         msg_credits[c] <= msg_credits[c] + 3'(msg_credit_in[c])
-                        - ((msg_start && msg_pick[0] == 1'(c)) ? 3'd2 : 3'd0);
+                        - ((msg_start && source_class[msg_pick] == 1'(c)) ? 3'd2 : 3'd0);
       end
       if (msg_free) begin
         msg_valid_q <= msg_body | msg_found;
@@ -166,12 +184,12 @@ module evt_egress
   always_ff @(posedge clk) begin
     if (msg_body_go) begin
       msg_head_q <= 1'b0;
-      msg_data_q <= out_op[msg_source[2:1]][msg_source[0]];
+      msg_data_q <= msg_source[0] ? send_op[msg_source[2:1]] : out_op[msg_source[2:1]];
     end
     else if (msg_start) begin
       msg_head_q <= 1'b1;
-      msg_class_q <= msg_pick[0];
-      msg_data_q <= {64'd0, out_event[msg_pick[2:1]][msg_pick[0]]};
+      msg_class_q <= source_class[msg_pick];
+      msg_data_q <= {64'd0, msg_pick[0] ? {send_hi[msg_pick[2:1]], send_lo[msg_pick[2:1]]} : out_event[msg_pick[2:1]]};
       msg_source <= msg_pick;
     end
   end
@@ -292,16 +310,19 @@ module evt_egress
   assign mem_req_data = mem_data_q;
 
   // PENDING REQUESTS AND WINDOW READY
-  logic [LANES-1:0][1:0] msg_pending_next;
-  logic [LANES-1:0]      mem_pending_next;
-  logic [LANES-1:0]      class_next;
+  logic [LANES-1:0] out_pending_next;
+  logic [LANES-1:0] out_class_next;
+  logic [LANES-1:0] staged_pending_next;
+  logic [LANES-1:0] mem_pending_next;
+  logic [LANES-1:0] class_next;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      for (int c = 0; c < 2; c++) begin
-        msg_pending_next[l][c] = (msg_pending[l][c] & ~(msg_body_go & (msg_source == 3'(2 * l + c))))
-                               | (accept[l] & is_hi[l] & (send_class[l] == 1'(c)));
-      end
+      out_pending_next[l] = (out_pending[l] & ~(msg_body_go & (msg_source == 3'(2 * l))))
+                          | (accept_hi[l] & ~out_pending[l]) | move[l];
+      out_class_next[l] = ((accept_hi[l] & ~out_pending[l]) | move[l]) ? send_class[l] : out_class[l];
+      staged_pending_next[l] = (staged_pending[l] & ~(msg_body_go & (msg_source == 3'(2 * l + 1))) & ~move[l])
+                             | (accept_hi[l] & out_pending[l]);
       mem_pending_next[l] = (mem_pending[l] & ~(mem_body_go & mem_body_lane_valid & (mem_lane == 2'(l))))
                           | (accept[l] & ((win_index[l] == WIN_MEM_READ) | (win_index[l] == WIN_MEM_WRITE)));
       class_next[l] = (accept[l] & (win_index[l] == WIN_SEND_LO))
@@ -311,20 +332,22 @@ module evt_egress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      msg_pending <= '0;
+      out_pending <= '0;
+      staged_pending <= '0;
       mem_pending <= '0;
       hi_ready <= '0;
+      stage_ready <= '0;
       mem_ready <= '0;
       msg_clear <= '0;
     end
     else begin
-      msg_pending <= msg_pending_next;
+      out_pending <= out_pending_next;
+      staged_pending <= staged_pending_next;
       mem_pending <= mem_pending_next;
-      for (int l = 0; l < LANES; l++) begin
-        hi_ready[l] <= ~msg_pending_next[l][class_next[l]];
-        msg_clear[l] <= ~|msg_pending_next[l];
-      end
+      hi_ready <= ~staged_pending_next & ~(out_pending_next & (out_class_next ~^ class_next));
+      stage_ready <= ~staged_pending_next;
       mem_ready <= ~mem_pending_next;
+      msg_clear <= ~staged_pending_next & ~out_pending_next;
     end
   end
 

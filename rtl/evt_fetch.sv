@@ -83,6 +83,11 @@ module evt_fetch
 
   assign fill_busy = fill_req | fill_wait;
 
+  // A read that arrives in a fill's cycle was made before the fill of its index.
+  logic read_refilled;
+
+  assign read_refilled = fill_valid & (read_line[7:0] == fill_line[7:0]);
+
   // LANE LOOKUP AND WANTED LINES
   // The lines a lane may want are the fetch line, the head's entry line, the entry line of head+1
   // and the slot's entry line, each with the line after it. All eight come from flops, so they are
@@ -257,20 +262,16 @@ module evt_fetch
     assign critical[lane] = critical_for[if_req[lane]];
     assign write = write_for[if_req[lane]];
 
-    // A fill rewrites its cache index, so every buffer that copies that index is emptied, a buffer
-    // written in the fill's cycle from the read before it too.
+    // A fill rewrites its cache index, so every buffer that copies that index is emptied, and a
+    // buffer written in the fill's cycle from the read before it stays empty.
     for (genvar slot = 0; slot < BUFFERS; slot++) begin : g_buffer
-      logic [7:0] index_after;
-
-      assign index_after = write[slot] ? read_line[7:0] : buffer_line[lane][slot][7:0];
-
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           buffer_valid[lane][slot] <= 1'b0;
-        end else if (fill_valid && index_after == fill_line[7:0]) begin
-          buffer_valid[lane][slot] <= 1'b0;
         end else if (write[slot]) begin
-          buffer_valid[lane][slot] <= 1'b1;
+          buffer_valid[lane][slot] <= ~read_refilled;
+        end else if (fill_valid && buffer_line[lane][slot][7:0] == fill_line[7:0]) begin
+          buffer_valid[lane][slot] <= 1'b0;
         end
       end
 

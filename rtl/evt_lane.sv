@@ -107,7 +107,7 @@ module evt_lane
   logic                execute_store;
   logic                execute_base_x0;
   logic                execute_mem_read_x0;
-  logic                execute_hi_x0;        // SEND_HI through x0
+  logic                execute_send_x0;      // SEND_OP0 to SEND_HI through x0
   logic                execute_mem_x0;       // MEM_ADDR, MEM_READ or MEM_WRITE through x0
   logic [3:0]          execute_rd;
   logic                execute_rd_enable;
@@ -283,7 +283,7 @@ module evt_lane
   logic window_x0;
   logic decode_term;
   logic decode_mem_read;
-  logic decode_hi;
+  logic decode_send;
   logic decode_mem;
 
   assign is_lui = opcode == OP_LUI;
@@ -301,7 +301,7 @@ module evt_lane
   assign decode_yield = decode_yield_held;
   assign decode_term = imm_s[2];
   assign decode_mem_read = window_x0 & (imm_s[7:2] == WIN_MEM_READ);
-  assign decode_hi = window_x0 & (imm_s[7:2] == WIN_SEND_HI);
+  assign decode_send = window_x0 & (imm_s[7:2] <= WIN_SEND_HI);
   assign decode_mem = window_x0 & ((imm_s[7:2] == WIN_MEM_ADDR) | (imm_s[7:2] == WIN_MEM_READ) | (imm_s[7:2] == WIN_MEM_WRITE));
 
   assign uses_rs1 = is_jalr | is_branch | is_load | is_store | is_imm | is_reg;
@@ -365,7 +365,7 @@ module evt_lane
   assign memory_hi = memory_valid & memory_send & (win_index == WIN_SEND_HI);
   assign memory_mem_packet = memory_valid & memory_send & ((win_index == WIN_MEM_READ) | (win_index == WIN_MEM_WRITE));
   assign held = (memory_valid & memory_send & ~win_ready)
-              | (execute_valid & execute_hi_x0 & ~(msg_clear & ~memory_hi))
+              | (execute_valid & execute_send_x0 & ~(msg_clear & ~memory_hi))
               | (execute_valid & execute_mem_x0 & ~(mem_clear & ~memory_mem_packet));
   assign decode_yield_go = decode_valid & decode_yield & ~redirect & ~execute_unsafe & ~(execute_valid & memory_may_wait) & ~held;
   assign decode_go = decode_yield ? decode_yield_go : decode_valid & execute_free & ~hazard & ~redirect;
@@ -399,7 +399,7 @@ module evt_lane
       execute_store <= is_store;
       execute_base_x0 <= rs1 == 4'd0;
       execute_mem_read_x0 <= decode_mem_read;
-      execute_hi_x0 <= decode_hi;
+      execute_send_x0 <= decode_send;
       execute_mem_x0 <= decode_mem;
       execute_rd <= rd;
       execute_rd_enable <= keep_write(writes_rd, rd, current_bank);
