@@ -192,6 +192,10 @@ The top must therefore:
 Physical
 --------
 
+- The die is 205.056 x 164.045 um. Tiles of a row abut east to west at a pitch of 205.056 um,
+  which is 1,068 periods of the reserved M7 tracks (0.192 um), 3,204 M7 tracks and 4,272 M5
+  tracks. Every tile's reserved tracks and north-edge M5 pins therefore lie on the chip's own M7
+  and M5 grids when the row starts on them.
 - Every third M7 track over the tile, counted from the first at x = 0.016 um on the 0.064 um
   pitch, is left free for the chip's mesh links: 1,068 tracks, 0.192 um apart. The chip may route
   a minimum-width M7 wire along any of them at minimum spacing, because the tile keeps 0.048 um

@@ -292,6 +292,7 @@ package evt_model_pkg;
     logic [127:0] body;
     logic [127:0] head_care;
     logic [127:0] body_care;
+    int           klass;                      // message class, -1 while SEND_LO is unknown
     int           tid;
     string        what;
   } expect_t;
@@ -502,17 +503,29 @@ package evt_model_pkg;
       return ((value ^ expected) & care) == '0;
     endfunction
 
+    // Messages of one class leave in SEND_HI order and may pass those of the other class, so within
+    // an activation only the oldest message that can be of the received class is a candidate. A
+    // message of unknown class that does not match is passed over, and is then held to the other
+    // class once the received message matches a later one.
     function bit match_msg(logic [127:0] head, logic [127:0] body, output string who);
+      int klass;
+      int passed[$];
+      klass = (head[31:24] == 8'hFF) ? 1 : 0;
       foreach (open[i]) begin
-        if (open[i].msgs.size() > 0) begin
-          if (same(head, open[i].msgs[0].head, open[i].msgs[0].head_care) &&
-              same(body, open[i].msgs[0].body, open[i].msgs[0].body_care)) begin
+        passed.delete();
+        foreach (open[i].msgs[k]) begin
+          if (open[i].msgs[k].klass >= 0 && open[i].msgs[k].klass != klass) continue;
+          if (same(head, open[i].msgs[k].head, open[i].msgs[k].head_care) &&
+              same(body, open[i].msgs[k].body, open[i].msgs[k].body_care)) begin
             who = $sformatf("thread %0d activation %0d", open[i].tid, open[i].seq);
-            void'(open[i].msgs.pop_front());
+            foreach (passed[p]) open[i].msgs[passed[p]].klass = 1 - klass;
+            open[i].msgs.delete(k);
             msgs_matched++;
             if (open[i].msgs.size() == 0 && open[i].mems.size() == 0) open.delete(i);
             return 1'b1;
           end
+          if (open[i].msgs[k].klass >= 0) break;
+          passed.push_back(k);
         end
       end
       return 1'b0;
@@ -746,6 +759,7 @@ package evt_model_pkg;
                     item.body = {staged_operands[3], staged_operands[2], staged_operands[1], staged_operands[0]};
                     item.body_care = '0;
                     for (int k = 0; k < 4; k++) item.body_care[32*k +: 32] = operands_known[k] ? '1 : '0;
+                    item.klass = !lo_known ? -1 : (staged_lo[31:24] == 8'hFF) ? 1 : 0;
                     item.tid = tid;
                     item.what = "message";
                     current.msgs.push_back(item);

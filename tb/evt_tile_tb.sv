@@ -381,6 +381,9 @@ interface evt_bench_if;
   int unsigned  reads_seen;
   int unsigned  writes_seen;
   bit           fill_guard[int];              // code lines that no fill may ask for
+  logic [31:0]  code_memory[int];             // code words by byte address / 4, ahead of model.code
+  rx_packet_t   mem_log[$];
+  longint       gateway_head_edge;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -403,12 +406,19 @@ interface evt_bench_if;
           if (gateway_expect_body) bench_fail("mem_req: a head flit arrived where the body of the previous request was due");
           gateway_expect_body = 1'b1;
           gateway_head_data = mem_req_data;
+          gateway_head_edge = cycle + 1;
         end
         else if (!gateway_expect_body) begin
           bench_fail("mem_req: body flit without a head");
         end
         else begin
+          rx_packet_t request;
           gateway_expect_body = 1'b0;
+          request.klass = 1'b0;
+          request.head = gateway_head_data;
+          request.body = mem_req_data;
+          request.head_edge = gateway_head_edge;
+          mem_log.push_back(request);
           gateway_request(gateway_head_data, mem_req_data);
         end
       end
@@ -458,7 +468,10 @@ interface evt_bench_if;
         if (head[127:64] != '0 || body != '0) bench_fail("fill request carries data");
         if (fill_guard.exists(int'(address[15:4])))
           bench_fail($sformatf("fill of code line 0x%03h, which lies past a yield and is no entry line", address[15:4]));
-        for (int k = 0; k < 4; k++) response.body[32*k +: 32] = model.code[{address[15:4], 2'(k)}];
+        for (int k = 0; k < 4; k++) begin
+          automatic int word = int'(address >> 2) + k;
+          response.body[32*k +: 32] = code_memory.exists(word) ? code_memory[word] : model.code[{address[15:4], 2'(k)}];
+        end
         rsp_queue.push_back(response);
       end
       KIND_READ: begin
@@ -1140,6 +1153,7 @@ class evt_bench;
     bus.code_base_now = '0;
     bus.code_base_moving = 1'b0;
     bus.msg_log.delete();
+    bus.mem_log.delete();
   endtask
 
   // A phase flip holds the divider for one edge while in reset.
@@ -1952,6 +1966,213 @@ class evt_bench;
     send_event(tids[1], E_READ, 1, DATA_BASE + 32'h7F40, DATA_BASE + 32'h7F80, 32'h0B0D_0010);
     wait_quiet("head replaced on mem_rsp");
     check_counters("end of memory");
+
+    // class 0 traffic beside class 1 messages that hold no credit
+    place_hold_programs();
+    held_class_one(0, 1'b0, 1'b0);
+    held_class_one(1, 1'b1, 1'b0);
+    held_class_one(2, 1'b0, 1'b1);
+    held_class_one(3, 1'b1, 1'b1);
+    class_zero_passes();
+  endtask
+
+  // HELD CLASS 1 CREDITS
+  localparam int E_HOLD_SEND = 'h400;         // three class 1 messages, operand a0
+  localparam int E_HOLD_SEND4 = 'h410;        // four class 1 messages, operand a0
+  localparam int E_HOLD_WRITE = 'h420;        // writes a0 to HOLD_ADDRESS, class 0 message with high word a1
+  localparam int E_SPIN = 'h430;              // a0 turns, event word a3
+  localparam int E_HOLD_MIXED = 'h440;        // E_HOLD_SEND, then a class 0 message with high word a1
+  localparam logic [31:0] HOLD_ADDRESS = 32'h4000_0040;
+  localparam logic [31:0] HOLD_LO_CLASS1 = 32'hFF00_3000;
+  localparam logic [31:0] HOLD_LO_CLASS0 = 32'h0000_3000;
+  localparam int HOLD_CYCLES = 2000;
+  localparam int HOLD_BOUND = 50;
+  localparam int SPIN_TURNS = 250;
+
+  task place_hold_programs();
+    int top;
+    for (int variant = 0; variant < 2; variant++) begin
+      org(variant == 0 ? E_HOLD_SEND : E_HOLD_SEND4);
+      put(rv_sw(A0, ZERO, win(OFF_SEND_OP0)));
+      put_li(T0, HOLD_LO_CLASS1);
+      put(rv_sw(T0, ZERO, win(OFF_SEND_LO)));
+      for (int k = 1; k <= 3 + variant; k++) begin
+        put(rv_addi(T1, ZERO, k));
+        put(rv_sw(T1, ZERO, win(OFF_SEND_HI)));
+      end
+      put(rv_sw(ZERO, ZERO, win(OFF_YIELD)));
+    end
+
+    org(E_HOLD_MIXED);
+    put(rv_sw(A0, ZERO, win(OFF_SEND_OP0)));
+    put_li(T0, HOLD_LO_CLASS1);
+    put(rv_sw(T0, ZERO, win(OFF_SEND_LO)));
+    for (int k = 1; k <= 3; k++) begin
+      put(rv_addi(T1, ZERO, k));
+      put(rv_sw(T1, ZERO, win(OFF_SEND_HI)));
+    end
+    put_li(T0, HOLD_LO_CLASS0);
+    put(rv_sw(T0, ZERO, win(OFF_SEND_LO)));
+    put(rv_sw(A1, ZERO, win(OFF_SEND_HI)));
+    put(rv_sw(ZERO, ZERO, win(OFF_YIELD)));
+
+    org(E_HOLD_WRITE);
+    put_li(T0, HOLD_ADDRESS);
+    put(rv_sw(T0, ZERO, win(OFF_MEM_ADDR)));
+    put(rv_sw(A0, ZERO, win(OFF_MEM_WRITE)));
+    put_li(T1, HOLD_LO_CLASS0);
+    put(rv_sw(T1, ZERO, win(OFF_SEND_LO)));
+    put(rv_sw(A1, ZERO, win(OFF_SEND_HI)));
+    put(rv_sw(ZERO, ZERO, win(OFF_YIELD)));
+
+    org(E_SPIN);
+    top = here();
+    put(rv_addi(S0, S0, 1));
+    put(rv_addi(A0, A0, -1));
+    put(rv_bne(A0, ZERO, (top - here()) * 4));
+    put(rv_sw(A3, ZERO, win(OFF_SEND_LO)));
+    put(rv_sw(S0, ZERO, win(OFF_SEND_HI)));
+    put(rv_sw(ZERO, ZERO, win(OFF_YIELD)));
+  endtask
+
+  // Head edge of the first message from msg_log[from] whose event word matches, -1 if none
+  function longint message_edge(int from, logic [63:0] word, logic [63:0] care = '1);
+    for (int i = from; i < bus.msg_log.size(); i++) begin
+      if (((bus.msg_log[i].head[63:0] ^ word) & care) == '0) return bus.msg_log[i].head_edge;
+    end
+    return -1;
+  endfunction
+
+  function longint write_edge(logic [31:0] address, logic [31:0] data);
+    foreach (bus.mem_log[i]) begin
+      if (bus.mem_log[i].head[33:32] == KIND_WRITE && bus.mem_log[i].head[31:0] == address &&
+          bus.mem_log[i].body[31:0] == data) return bus.mem_log[i].head_edge;
+    end
+    return -1;
+  endfunction
+
+  function string leave_text(longint moved, longint due, longint limit);
+    if (moved < 0) return $sformatf("had not left %0d cycles after", limit - due);
+    return $sformatf("left %0d cycles after", moved - due);
+  endfunction
+
+  // Thread 0 runs on lane 0 and its class 1 messages use up the credits, which the router keeps
+  // for HOLD_CYCLES. Its third message is taken from the lane, a fourth SEND_HI waits in the lane.
+  // Thread 1's write and class 0 message must leave within HOLD_BOUND cycles of its event, or of
+  // the end of thread 2's loop when that loop holds lane 1 and lane 0 is held.
+  task held_class_one(int number, bit fourth, bit busy);
+    int tid;
+    int base;
+    longint start;
+    longint arrival;
+    longint written;
+    longint sent;
+    longint spun;
+    longint due;
+    logic [31:0] data;
+    logic [31:0] high;
+    logic [31:0] spin_lo;
+    string what;
+    string reference;
+
+    what = $sformatf("class 1 credits held, %0d SEND_HI on lane 0, lane 1 ", fourth ? 4 : 3);
+    if (busy) what = {what, "looping"};
+    else what = {what, "idle"};
+    core_reset(1'b1);
+    configure(9'h013);
+    for (int t = 0; t < 3; t++) alloc_known(E_PARK, tid);
+    wait_quiet("threads for held credits");
+
+    // warm the cache
+    send_event(0, E_HOLD_SEND, 32'hA000_0000);
+    send_event(0, E_HOLD_SEND4, 32'hA000_0001);
+    send_event(1, E_HOLD_WRITE, 32'hD000_0000 + number, 32'h0000_0100);
+    send_event(2, E_SPIN, 2, 0, 0, lo_word(REPLY_ENTRY, 8'h02));
+    wait_quiet("held credits warm-up");
+
+    // thread 0 on lane 0, then thread 2's loop on lane 1 while lane 0 still runs
+    base = bus.msg_log.size();
+    bus.rx_hold[1] = 1'b1;
+    send_event(0, fourth ? E_HOLD_SEND4 : E_HOLD_SEND, 32'hA0A0_0000 + number);
+    while (tx_pending() > 0) @(posedge bus.clk);
+    start = bus.tx_last_body_edge;
+    spin_lo = lo_word(REPLY_ENTRY, 8'h12);
+    if (busy) send_event(2, E_SPIN, SPIN_TURNS, 0, 0, spin_lo);
+
+    // thread 1
+    while (bus.cycle < start + 300) @(posedge bus.clk);
+    data = 32'hD0D0_0000 + number;
+    high = 32'h0000_0010 + number;
+    send_event(1, E_HOLD_WRITE, data, high);
+    while (tx_pending() > 0) @(posedge bus.clk);
+    arrival = bus.tx_last_body_edge;
+    while (bus.cycle < start + HOLD_CYCLES) @(posedge bus.clk);
+
+    written = write_edge(HOLD_ADDRESS, data);
+    sent = message_edge(base, {high, HOLD_LO_CLASS0});
+    spun = busy ? message_edge(base, {32'h0, spin_lo}, 64'h0000_0000_FFFF_FFFF) : -1;
+    $display("memory: %s: from thread 0's event, thread 1's event in at edge %0d, write from %0d, class 0 message from %0d, loop's message from %0d",
+             what, arrival - start, written < 0 ? -1 : written - start, sent < 0 ? -1 : sent - start, spun < 0 ? -1 : spun - start);
+
+    // A fourth SEND_HI holds lane 0, so thread 1 goes to the slot of lane 1 and runs after the loop.
+    due = arrival;
+    if (fourth && busy) begin
+      check(spun >= 0, $sformatf("%s: the loop on lane 1 sent nothing before the class 1 credits came back", what));
+      if (spun > due) due = spun;
+    end
+    if (fourth && busy) reference = "the loop's message";
+    else reference = "its event";
+    check(written >= 0 && written - due <= HOLD_BOUND,
+          $sformatf("%s: thread 1's write %s %s, at most %0d allowed", what, leave_text(written, due, start + HOLD_CYCLES), reference, HOLD_BOUND));
+    check(sent >= 0 && sent - due <= HOLD_BOUND,
+          $sformatf("%s: thread 1's class 0 message %s %s, at most %0d allowed", what, leave_text(sent, due, start + HOLD_CYCLES), reference, HOLD_BOUND));
+
+    // credits back: thread 0's class 1 messages leave in SEND_HI order
+    bus.rx_hold[1] = 1'b0;
+    wait_quiet({what, ", credits returned"});
+    for (int k = 2; k <= 3 + int'(fourth); k++) begin
+      longint earlier;
+      longint later;
+      earlier = message_edge(base, {32'(k - 1), HOLD_LO_CLASS1});
+      later = message_edge(base, {32'(k), HOLD_LO_CLASS1});
+      check(earlier >= 0 && later > earlier,
+            $sformatf("%s: class 1 message %0d of thread 0 left at edge %0d, message %0d at edge %0d", what, k, later, k - 1, earlier));
+    end
+    check_counters(what);
+  endtask
+
+  // One activation leaves three class 1 messages without credits and then a class 0 message, which
+  // must pass the last class 1 message.
+  task class_zero_passes();
+    int tid;
+    int base;
+    longint start;
+    longint sent;
+    string what;
+
+    what = "class 0 message after class 1 messages without credits";
+    core_reset(1'b1);
+    configure(9'h013);
+    alloc_known(E_PARK, tid);
+    wait_quiet("thread for mixed classes");
+    send_event(0, E_HOLD_MIXED, 32'hA000_0002, 32'h0000_0200);
+    wait_quiet("mixed classes warm-up");
+
+    base = bus.msg_log.size();
+    bus.rx_hold[1] = 1'b1;
+    send_event(0, E_HOLD_MIXED, 32'hA0A0_0010, 32'h0000_0020);
+    while (tx_pending() > 0) @(posedge bus.clk);
+    start = bus.tx_last_body_edge;
+    wait_cycles(300);
+    sent = message_edge(base, {32'h0000_0020, HOLD_LO_CLASS0});
+    $display("memory: %s: class 0 message from edge %0d after the event", what, sent < 0 ? -1 : sent - start);
+    check(sent >= 0 && sent - start <= HOLD_BOUND,
+          $sformatf("%s: it %s the event, at most %0d allowed", what, leave_text(sent, start, bus.cycle), HOLD_BOUND));
+    check(message_edge(base, {32'h3, HOLD_LO_CLASS1}) < 0, $sformatf("%s: the third class 1 message left without a credit", what));
+
+    bus.rx_hold[1] = 1'b0;
+    wait_quiet({what, ", credits returned"});
+    check_counters(what);
   endtask
 
   // TEST: REGISTERS
@@ -3230,6 +3451,94 @@ class evt_bench;
     $display("throughput: %0d fills while the yield programs ran on a warm cache", bus.fills_seen - fills_before);
   endtask
 
+  // REFETCHED CODE
+  localparam int E_MARK_A = 'hC00;            // byte 0x3000, cache indexes 0 to 2
+  localparam int E_MARK_B = 'h1000;           // byte 0x4000, the same indexes
+  localparam int MARK_WORDS = 12;
+  localparam logic [15:0] MARK_BASE = 16'h0007;
+
+  // Each of the three lines writes the mark into its own operand, so a stale copy of any line
+  // shows in the message. Operand 3 is a0 and the event word's low half a1.
+  function void place_marked(int entry, int mark);
+    org(entry);
+    put(rv_addi(T0, ZERO, mark));
+    put(rv_sw(T0, ZERO, win(OFF_SEND_OP0)));
+    put(rv_sw(A1, ZERO, win(OFF_SEND_LO)));
+    put(rv_sw(A0, ZERO, win(OFF_SEND_OP0 + 12)));
+    put(rv_addi(T1, ZERO, mark));
+    put(rv_sw(T1, ZERO, win(OFF_SEND_OP0 + 4)));
+    put(rv_nop());
+    put(rv_nop());
+    put(rv_addi(T2, ZERO, mark));
+    put(rv_sw(T2, ZERO, win(OFF_SEND_OP0 + 8)));
+    put(rv_sw(ZERO, ZERO, win(OFF_SEND_HI)));
+    put(rv_sw(ZERO, ZERO, win(OFF_YIELD)));
+  endfunction
+
+  function void keep_marked(logic [15:0] code_base);
+    for (int w = 0; w < MARK_WORDS; w++) bus.code_memory[int'({code_base, 14'b0}) + E_MARK_A + w] = model.code[E_MARK_A + w];
+  endfunction
+
+  // Runs one marked program for thread `tid`, alone on the tile, so it starts on lane 0.
+  task marked_run(int tid, int entry, int mark, int serial, string what, output int fills);
+    int index;
+    int found;
+    int fills_before;
+    index = bus.msg_log.size();
+    fills_before = bus.fills_seen;
+    send_event(tid, entry, serial, lo_word(REPLY_ENTRY, 8'hC7), 0, 0);
+    wait_quiet(what);
+    fills = bus.fills_seen - fills_before;
+    found = -1;
+    for (int i = index; i < bus.msg_log.size(); i++) begin
+      if (bus.msg_log[i].body[127:96] == serial) found = i;
+    end
+    check(found >= 0, $sformatf("%s: no message", what));
+    if (found >= 0) begin
+      check(bus.msg_log[found].body[95:0] == {3{32'(mark)}},
+            $sformatf("%s: the lines of entry 0x%0h put %0d, %0d and %0d in the message, the last fills wrote %0d",
+                      what, entry, bus.msg_log[found].body[31:0], bus.msg_log[found].body[63:32],
+                      bus.msg_log[found].body[95:64], mark));
+    end
+  endtask
+
+  // A runs twice on lane 0, its code changes in memory, B's fills take A's cache indexes, and A
+  // must then run as the new fills wrote it. With move_base, the new code is the same offsets under
+  // another CODE_BASE and the memory under the old base keeps the old code.
+  task check_refetch(bit move_base);
+    int tid;
+    int fills;
+    string what;
+
+    what = move_base ? "CODE_BASE moved" : "code rewritten";
+    core_reset(1'b1);
+    axi_write(12'h004, 32'h0C1);
+    place_marked(E_MARK_A, 1);
+    place_marked(E_MARK_B, 11);
+    if (move_base) begin
+      keep_marked(16'h0000);
+      place_marked(E_MARK_A, 2);
+      keep_marked(MARK_BASE);
+      place_marked(E_MARK_A, 1);
+    end
+    alloc_known(E_PARK, tid);
+    wait_quiet("refetch thread");
+
+    marked_run(tid, E_MARK_A, 1, 1, $sformatf("%s, A from a cold cache", what), fills);
+    check(fills > 0, $sformatf("%s: A's first run made no fill", what));
+    marked_run(tid, E_MARK_A, 1, 2, $sformatf("%s, A again", what), fills);
+    check(fills == 0, $sformatf("%s: A's second run made %0d fills on a warm cache", what, fills));
+
+    if (move_base) set_code_base(MARK_BASE);
+    place_marked(E_MARK_A, 2);
+    marked_run(tid, E_MARK_B, 11, 3, $sformatf("%s, B on A's cache indexes", what), fills);
+    for (int run = 0; run < 3; run++) begin
+      marked_run(tid, E_MARK_A, 2, 4 + run, $sformatf("%s, A run %0d after B", what, run), fills);
+      if (run == 0) $display("throughput: %s, A after B made %0d fills", what, fills);
+    end
+    bus.code_memory.delete();
+  endtask
+
   // Keeps the router fed with work events while fewer than work_backlog are unfinished, so that
   // the slots stay full and a measurement sees only events of its own phase. Every
   // pair_every-th event is followed by a second one for the same thread.
@@ -3377,6 +3686,9 @@ class evt_bench;
     end
 
     check_counters("end of throughput");
+    check_refetch(1'b0);
+    check_refetch(1'b1);
+    check_counters("after refetched code");
 
     $display("FIGURE ipc %0.4f", ipc);
     $display("FIGURE lanes %0d", LANES);
@@ -3594,6 +3906,7 @@ class evt_bench;
 
   task test_latency();
     int tid;
+    int other;
     int measured;
     int worst;
 
@@ -3624,6 +3937,17 @@ class evt_bench;
     latency_one(0, 1'b1, "allocating event", measured);
     if (measured > worst) worst = measured;
     wait_quiet("after an allocation", 4000, 200);
+
+    // row read from the context store, the lane having run another thread last
+    alloc_known(E_PREP, other, lo_word(REPLY_ENTRY));
+    wait_quiet("second thread", 4000, 200);
+    for (int i = 0; i < 3; i++) begin
+      send_event(other, E_PREP, 0, lo_word(REPLY_ENTRY), 0, 0);
+      wait_quiet("other thread on lane 0", 4000, 200);
+      latency_one(tid, 1'b0, "event for an idle thread after another on its lane", measured);
+      if (measured > worst) worst = measured;
+      wait_quiet("after an event", 4000, 200);
+    end
     check(worst <= 6, $sformatf("R5: head to first issue takes %0d cycles, at most 6 allowed", worst));
     check_load_timing();
     check_fetch_sharing();
