@@ -250,8 +250,11 @@ Event model
 -----------
 
 The event model follows the UpDown manycore paper, section 4.2.1 (Event Driven Scheduling),
-with its instruction set replaced by RV32E. Events are queued in arrival order in a queue of 128
-slots and run on ``LANES`` lanes. Each thread has 15 registers x1 to x15, kept in the context
+with its instruction set replaced by RV32E. Events are queued in a queue of 128 slots and run on
+``LANES`` lanes. Events of one source (``msg_in`` class 0, class 1, ``mem_rsp``) enter the queue
+in arrival order. Events of different sources whose body flits are taken at least 7 cycles apart
+enter in that order, unless the earlier one, or an event of its source ahead of it, waits for a
+slot or an ID. Closer together, the order is free. Each thread has 15 registers x1 to x15, kept in the context
 store while it is idle.
 
 Thread states
@@ -490,12 +493,14 @@ and credits in hand.
    * - body flit of an event accepted at edge 0 to that event at the queue head
      - valid from edge 2
    * - head to first issue, counting both cycles
-     - at most 6 (5 by design)
+     - at most 6
    * - ``SEND_HI`` in execute in cycle ``e`` to the head flit on ``msg_out``
      - ``msg_out_valid`` from edge ``e + 3``
 
 So an event whose first instruction is ``SEND_HI``, accepted at edge 0, shows its head flit on
-``msg_out`` at edge ``head_to_issue + 4``.
+``msg_out`` at edge ``head_to_issue + 4``. Head to first issue is 5 when the lane's read of the
+entry line in the grant cycle is served, and 6 when a fill or the other lane's fetch takes the
+instruction cache in that cycle.
 
 Registers
 ---------

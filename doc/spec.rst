@@ -60,14 +60,18 @@ Event to first issue
 While fewer than two events are held, ingress writes an arriving event into the head or head+1
 flops in the same cycle as the macro write. Counting the head cycle as 1:
 
-1. The head event is valid in flops and a lane is granted.
-2. The context row is read.
+1. The head event is valid in flops and a lane is granted. A lane with an empty slot follows the
+   queue head, so it reads the entry line from the cache in this cycle.
+2. The context row is read (not for a fresh thread), and the entry line reaches a line buffer.
 3. The row and operands are loaded into the lane's idle bank, and the lane fetches the entry.
 4. The first instruction is decoded.
 5. It issues.
 
-That is five cycles against the limit of six. Fetch uses the entry points of the head, head+1 and
-the slots as hints, so the entry line is in a line buffer by cycle 3.
+That is five cycles against the limit of six. When a fill or the other lane's fetch takes the
+cache in cycle 1, the lane asks for no line in cycle 2, since the head has moved on and the slot
+is not yet valid. It then reads the entry line in cycle 3 and takes it straight from the cache in
+cycle 4, so the first instruction issues in cycle 6. The context read costs no cycle, because the
+row arrives in the cycle in which a fresh thread's zeros would be loaded.
 
 Lanes and throughput
 --------------------
@@ -282,19 +286,23 @@ over the core). It was computed from the frozen netlist and is now fixed in the 
      - 595 rows, 160.650 um
    * - core
      - 200.718 x 160.650 um = 32,245 um2, 52.97%
-   * - die width, with a 2.16 um margin east and west
-     - 205.038 um
-   * - die height, 205.038 / 1.25 on the 1 nm manufacturing grid
-     - 164.030 um = 33,632 um2, margins 1.62 um south and 1.76 um north
+   * - die width, with a 2.16 um margin west, up to whole periods of the reserved M7 tracks (0.192 um)
+     - 205.056 um, 1,068 periods, margin 2.178 um east
+   * - die height, 205.056 / 1.25 on the 1 nm manufacturing grid
+     - 164.045 um = 33,638 um2, margins 1.62 um south and 1.775 um north
 
-The die is 1.25:1, since the chip tiles the die and not the core. The rows must start a whole
-number of rows from the die's south edge, so the two margins differ. Every horizontal track grid
+The die is 1.25:1, since the chip tiles the die and not the core. Its width is a whole number of
+periods of the reserved M7 tracks, so that the reserved tracks of tiles abutted in a row stay on
+one grid. The rows must start a whole number of rows from the die's south edge, so the two margins
+differ. Every horizontal track grid
 moves with the core, and keeps its offset from the rows that the kit's own grid has. The vertical
 grids keep the kit's offsets from the west edge, which the chip's M7 mesh links count from.
 
 The cell and macro areas come from the floorplan report of the netlist synthesized at the freeze.
 Scan stitching, the clock tree, repair and fill add cells later, so the placed and final
-utilization is higher, and the figure that is fixed is the outline.
+utilization is higher, and the figure that is fixed is the outline. The repairs after the freeze
+added 325 um2 of cells (10,102 um2 at the floorplan of the eighth build), which fill the same core
+to 54.0%.
 
 .. list-table::
    :header-rows: 1

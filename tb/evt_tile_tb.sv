@@ -3904,9 +3904,75 @@ class evt_bench;
              what, accepted, bus.msg_log[log_start].head_edge - 1, head_to_issue);
   endtask
 
+  // Programs of a rival thread that starts on lane 0 just before a timed event, and two copies of
+  // E_LAT for the timed events. The miss program takes turns between two lines of one cache index,
+  // so that its entry line has always just left the cache.
+  localparam int E_RIVAL_STRAIGHT = 'h980;    // 15 ALU instructions from the first word of a line
+  localparam int E_RIVAL_EDGE = 'h993;        // 12 ALU instructions from the last word of a line
+  localparam int E_LAT_B = 'h9A0;             // as E_LAT
+  localparam int E_LAT_C = 'h9A8;             // as E_LAT
+  localparam int E_RIVAL_MISS = 'h9B0;        // a yield, and another one MISS_STRIDE words on
+  localparam int MISS_STRIDE = 'h400;         // words from a line to the next one of its cache index
+
+  task place_rival_programs();
+    org(E_RIVAL_STRAIGHT);
+    for (int k = 0; k < 15; k++) put(rv_addi(T0, T0, k + 1));
+    put(rv_sw(ZERO, ZERO, win(OFF_YIELD)));
+
+    org(E_RIVAL_EDGE);
+    for (int k = 0; k < 12; k++) put(rv_addi(T0, T0, k + 1));
+    put(rv_sw(ZERO, ZERO, win(OFF_YIELD)));
+
+    org(E_LAT_B);
+    put(rv_sw(A1, ZERO, win(OFF_SEND_HI)));
+    put(rv_sw(ZERO, ZERO, win(OFF_YIELD)));
+    org(E_LAT_C);
+    put(rv_sw(A1, ZERO, win(OFF_SEND_HI)));
+    put(rv_sw(ZERO, ZERO, win(OFF_YIELD)));
+
+    org(E_RIVAL_MISS);
+    put(rv_sw(ZERO, ZERO, win(OFF_YIELD)));
+    org(E_RIVAL_MISS + MISS_STRIDE);
+    put(rv_sw(ZERO, ZERO, win(OFF_YIELD)));
+  endtask
+
+  // The rival's event goes first and starts on lane 0, and the event for tid follows two cycles
+  // behind and runs on lane 1. With miss set, the rival's fill response is held until the event is
+  // sent and then follows it by a cycle on mem_rsp, because ingress writes a fill line a cycle
+  // sooner than it brings an event to the head.
+  task latency_beside(int rival, int rival_entry, bit miss, int tid, int entry, bit timed, string what,
+                      output int head_to_issue);
+    longint accepted;
+    int log_start;
+    log_start = bus.msg_log.size();
+    if (miss) begin
+      bus.rsp_hold = 1'b1;
+      send_event(rival, rival_entry, 0, 0, 0, 0);
+      while (bus.rsp_queue.size() == 0) @(posedge bus.clk);
+      wait_cycles(8);                         // past the gateway's response delay
+      #(bus.period_ns * 0.3);
+      send_event(tid, entry, 32'hA0A0_0000, 32'hA1A1_0000, 0, 0);
+      @(posedge bus.clk);
+      #(bus.period_ns * 0.3);
+      bus.rsp_hold = 1'b0;
+    end
+    else begin
+      send_event(rival, rival_entry, 0, 0, 0, 0);
+      send_event(tid, entry, 32'hA0A0_0000, 32'hA1A1_0000, 0, 0);
+    end
+    while (tx_pending() > 0) @(posedge bus.clk);
+    accepted = bus.tx_last_body_edge;
+    while (bus.msg_log.size() == log_start) @(posedge bus.clk);
+    head_to_issue = int'(bus.msg_log[log_start].head_edge - 1 - accepted) - 4;
+    if (timed) $display("latency: %s, body accepted at edge %0d, head flit from edge %0d, head_to_issue %0d",
+                        what, accepted, bus.msg_log[log_start].head_edge - 1, head_to_issue);
+    wait_quiet("after an event beside another", 4000, 200);
+  endtask
+
   task test_latency();
     int tid;
     int other;
+    int rival;
     int measured;
     int worst;
 
@@ -3947,6 +4013,30 @@ class evt_bench;
       latency_one(tid, 1'b0, "event for an idle thread after another on its lane", measured);
       if (measured > worst) worst = measured;
       wait_quiet("after an event", 4000, 200);
+    end
+
+    // ENTRY READ LOST IN THE GRANT CYCLE
+    // In the timed event's grant cycle a fill owns the cache, lane 0 reads its next line as a
+    // critical read because the rival starts on a line's last word, or that read wins the round
+    // robin. Lane 1 then reads the entry line when the event starts, the worst case of 6. The first
+    // round brings the lines into the cache and is not counted.
+    // The round robin case follows the edge case, whose last cache read is lane 0's, so lane 1 is
+    // served first in the rival's grant cycle and lane 0 two cycles later. The rival's entry line,
+    // read on both lanes at the head, pushes the last timed entry line out of lane 1. The fill case
+    // reads no line there, so it has an entry line of its own.
+    place_rival_programs();
+    alloc_known(E_PARK, rival, lo_word(REPLY_ENTRY));
+    wait_quiet("rival thread", 4000, 200);
+    for (int round = 0; round < 4; round++) begin
+      latency_beside(rival, E_RIVAL_MISS + MISS_STRIDE * (round % 2), 1'b1, tid, E_LAT_C, round > 0,
+                     "event for an idle thread whose head cycle takes a fill for the other lane", measured);
+      if (round > 0 && measured > worst) worst = measured;
+      latency_beside(rival, E_RIVAL_EDGE, 1'b0, tid, E_LAT_B, round > 0,
+                     "event for an idle thread beside one starting on the other lane at a line's last word", measured);
+      if (round > 0 && measured > worst) worst = measured;
+      latency_beside(rival, E_RIVAL_STRAIGHT, 1'b0, tid, E_LAT_B, round > 0,
+                     "event for an idle thread beside one starting on the other lane, next line read first", measured);
+      if (round > 0 && measured > worst) worst = measured;
     end
     check(worst <= 6, $sformatf("R5: head to first issue takes %0d cycles, at most 6 allowed", worst));
     check_load_timing();

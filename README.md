@@ -76,7 +76,7 @@ come from it. Run records are in `runs/`.
 | placed setup slack at SS | >= -55 ps (trial gate) | +17.4 ps | runs/signoff_run7.rst |
 | instructions per cycle per lane | >= 0.9411 | 0.9412 (FIGURE ipc 1.8824, FIGURE lanes 2) | testbench `+test=throughput` |
 | virus instructions per cycle per lane | >= 0.94 | 0.9582 | sign-off, runs/signoff_run7.rst |
-| queue head to first issue | <= 6 cycles | 5 | testbench `+test=latency` |
+| queue head to first issue | <= 6 cycles | 6 at worst, when a fill or the other lane's fetch takes the cache in the grant cycle; 5 otherwise, for a fresh thread, the lane's last thread and a thread whose row is read from the context store alike | testbench `+test=latency` |
 | coverage, lines and branches | >= 90% | 100% and 100%, with 3 exclusions | runs/coverage.rst |
 | placed instances | about 71,500 synthesized and 82,000 placed at two lanes (corrected planned size, see below) | 86,028 standard cells and 14 macros placed, taps, fill and decap aside (65,785 in sign-off's count, buffers and ties aside) | runs/signoff_run7.rst |
 | utilization | 53% at the floorplan; the own check's ceiling is 60% routed, the placement density | 58.5% routed without taps and fill, 58.8% with taps (own check) | runs/signoff_run7.rst |
@@ -101,12 +101,19 @@ buffers count, so every build's record gives its cell count.
 
 ## Status
 
-The RTL is frozen at commit 90e8416. The runs of the back end so far called for no RTL change:
-the gate-level failures were in the testbench, coverage found no unreachable RTL beyond three
-written exclusions, and crossings, structure and equivalence pass on the routed netlist. Any
-later change to `rtl/` needs its reason from a report or a failing test. The one change now
-proposed, gating the register files' clocks for the IR hot spots, is kept as a patch
-(runs/ir_hotspots_gating.rst).
+The RTL was frozen at commit 90e8416. Three faults found by tests at the tile's ports and in the
+BIST status crossing were repaired after it, at commits 7eebdcb and 55d9067, each with a test
+that fails on the RTL before the repair (runs/signoff_run8.rst):
+
+- class 0 messages and memory requests of one activation waited behind a class 1 message of an
+  earlier activation on the same lane, for as long as the router held the class 1 credits;
+- a lane ran its buffered copy of an instruction line after a fill had rewritten that line;
+- a BIST status capture over the TAP could hold bits of two states.
+
+The die was widened at the same time, to 205.056 um, a whole number of the reserved M7 tracks'
+period, so that abutted tiles keep one track grid. Any later change to `rtl/` needs its reason
+from a report or a failing test. The change proposed for the IR hot spots, gating the register
+files' clocks, is kept as a patch (runs/ir_hotspots_gating.rst).
 
 The third `make signoff` (runs/signoff_run3.rst) routed the tile clean in 8 rounds and 1 h 35
 min, and its extraction met setup, hold, slew and capacitance without an ECO round. Its sign-off
