@@ -54,6 +54,13 @@ mutant on (first two attempts of the first round).
        new check in ``throughput``: no fill of a line past a yield (2 such fills with the mutant,
        lines 0x360 and 0x36A, none on the RTL)
 
+   * - 7
+     - 73fdf9a, after the egress, fetch and TAP repairs, with the bench of the same commit
+     - 0, 100 (event queue write enable, round 3's 99 under the new draw)
+     - both as argued below; 29 of 30 caught over all modules and 19 of 20 in control logic
+       (``signoff run signoff/evt_tile.toml --only design,bench,coverage,mutants -j 3``, ``PASS
+       mutants 4 of 4 items passed, 236 s``)
+
 The round 4 run passed: ``PASS mutants 4 of 4 items passed, 246 s``, with bench_ipc 1.8824,
 bench_lanes 2 and bench_head_to_issue 5.
 

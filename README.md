@@ -212,6 +212,16 @@ Known weaknesses:
   global-route stage was stopped in detailed routing and its repair loop changed (fdd6dc2).
 - Verilator 5.046 kept one NAND of the reset synchronizer at its time-0 value in netlist
   simulation. The testbench drives the DUT from copies of `rst_n` and `scan_mode` to avoid it.
+- A lane whose activation waits for a window store is given no idle thread, but the dispatcher
+  reads that from a flop. An event already in the lane's slot, or granted to it in the cycle in
+  which a store through a base register begins to wait, waits with that store. A yield also waits
+  a cycle behind a message store in execute whenever the lane still holds a message, whether or
+  not that store would wait.
+- The latency run reaches head to first issue of 6 by lining up a fill or the other lane's fetch
+  with the grant cycle. It fails above 6 but does not ask for 6, so a change that stopped the
+  contention lining up would pass with 5. A lane that takes its entry line straight from the cache
+  still reads the next line when the entry line ends in a yield, which can fill a line past the
+  yield; this was seen while building those cases and is left as it is.
 
 ## Use
 
@@ -265,6 +275,16 @@ with flat timing (`check-boundary`) and run memory BIST with back-annotated dela
 `scripts/drc_markers.py` sorts a routing round's markers by rule, region and unit.
 `tests/formal/run.sh` runs the formal checks of two head-state faults (runs/head_state_formal.rst);
 it needs sby and Yices and exits 1 while a check is undecided, so CI does not run it.
+
+Patches of trials that no build uses are kept under `runs/` with their records and are not
+applied by make or CI. Each applies with `git apply` from the repository root at the commit
+given here, the commit of its run where the record names one:
+`runs/clock_tree_gr/*.patch` at a035550 (applies up to 29d1f54),
+`runs/clock_tree_levels/clock_tree_levels.patch` at f177485,
+`runs/clock_tree_route/clock_tree_route.patch` at ffe772f (up to f540d61),
+`runs/clock_tree_spine/clock_tree_spine.patch` at 01ebe97 (up to f540d61) and
+`runs/ir_hotspots/regfile_gating.patch` at 3eba468. `runs/ir_hotspots/pdn.patch` is in
+`flow/pdn.tcl` since the sixth build.
 
 ## Layout of the repository
 
