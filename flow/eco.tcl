@@ -160,8 +160,11 @@ proc repair_round {round} {
   remove_fillers
   read_extraction $::extraction
 
-  # The routed check is hidden during the repair, because on a routed database repair_timing hands the changed nets
-  # to the global router, which this session has not started, and the first resized cell crashes it (Signal 11).
+  # The incremental global route starts before the repair, so that it sees the nets that the repair creates. Started
+  # after it, it gave those nets no guides and the detailed router left them unrouted (FLW-0083). The routed check
+  # is hidden during the repair, because on a routed database repair_timing then hands the changed nets to the
+  # global router, and the first resized cell crashes it (Signal 11).
+  global_route -start_incremental
   rename design_is_routed design_is_routed_kept
   proc design_is_routed {args} {return 0}
   repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -skip_gate_cloning
@@ -184,10 +187,7 @@ proc repair_round {round} {
   global_connect
   check_supply_pins
 
-  # The repair runs before the incremental global route starts, since with global routes loaded the resizer builds
-  # buffer trees from them, and that fails on nets with a load in the driver's routing cell (RSZ-0074). Each changed
-  # net is then marked for the global router by connecting its pins again, and its wires are taken out.
-  global_route -start_incremental
+  # Each changed net is marked for the global router by connecting its pins again, and its wires are taken out.
   set changed 0
   foreach net [$::block getNets] {
     if {[$net isSpecial]} continue
