@@ -1,0 +1,123 @@
+Eighth make signoff: the repaired RTL and the widened die
+=========================================================
+
+This build carries the repairs of the egress, the instruction line buffers and the BIST status
+crossing, and the die widened to a whole number of reserved M7 track periods. It ran every stage
+from synthesis on a clean clone with an empty HOME, on this machine (15 cores, 47 GB), with the
+Makefile's settings.
+
+- ``make route`` ran at commit 55d9067, 00:59 to 02:20 (1 h 21 min; detailed routing 34 min 42 s,
+  33.7 GB at its peak, 0 violations after 5 rounds, 627,068 um).
+- The clone moved to d5a0965 and ran ``make signoff``. Its ECO stage kept the unrepaired
+  database (below), and the call was stopped in the sign-off command.
+- The clone moved to 6cd9107, with the mended ECO stage, and ran ``make signoff`` again, from the
+  ECO stage on (03:36 on).
+
+Repairs
+-------
+
+Four faults were found by tests at the tile's ports and by reading the constraints and the
+floorplan against the requirements. Three needed RTL changes (7eebdcb, then 55d9067) and one a
+floorplan change, so all four went into this one build.
+
+Class 0 traffic behind a class 1 credit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``evt_egress`` kept one staged message and one memory request per lane and held ``win_ready``
+low while either waited, whatever its class. A lane also ended an activation at a decode-stage
+yield while an older window store still waited in its memory stage, and the dispatcher then gave
+the lane the next event of any thread. With the router holding the tile's class 1 credits, a
+class 0 reply and a memory write of another thread waited behind an allocation's message.
+
+The fix has three parts:
+
+- Each lane has two message buffers, its staging words and one outgoing message. A ``SEND_HI``
+  copies the staging words out when the outgoing message is free, and otherwise stays in the
+  staging words beside an outgoing message of the other class, and moves out when that leaves.
+  ``win_ready`` is decoded from the store's index, so a store waits only for a packet of its
+  own kind, at most until a message of its own class or the memory request leaves.
+- A yield in decode waits while a window store in execute could still wait in the next cycle, by
+  the egress's ``msg_clear`` and ``mem_clear`` flops, or while the store in memory waits.
+- The lane raises ``held`` meanwhile, and the dispatcher gives a held lane no idle thread.
+
+A first version kept an outgoing message per class beside the staging words. It passed the same
+tests, but took 61 um2 more in synthesis (egress 611.7 against 550.9 um2) and put the floorplan
+utilization at 54.4%, over the floorplan check's 54%, so the two-buffer version replaced it
+before the build.
+
+Stale instruction line buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``evt_fetch`` keeps four line buffers per lane, matched by line number, and never emptied one
+when a fill rewrote the cache index that it copied. A fill now empties every buffer of its index,
+and a buffer written in the fill's cycle from the read before it stays empty.
+
+BIST status over the TAP
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``evt_mbist`` changes several status bits on one ``clk`` edge, and ``evt_tap`` synchronized the
+19 bits one flop each and captured them, so a capture could mix bits of two states. The TAP now
+keeps a synchronized value only when two successive ``tck`` samples agree, and Capture-DR loads
+the kept value. The crossing entry of the sign-off configuration gives that scheme as its reason.
+RTL simulation cannot show the fault, so the test is sign-off's crossing check on this build.
+
+Die width and the M7 track period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die was 205.038 um wide, 0.174 um over a whole number of the reserved tracks' period
+(3 x 0.064 um), so abutted tiles' reserved tracks left the chip's M7 grid. The east margin is now
+2.178 um and the die 205.056 x 164.045 um (1,068 periods, 33,638 um2), with the core, rows, west
+margin and south margin unchanged. ``scripts/check_floorplan.tcl`` fails a die width that is not
+a whole number of periods, and ``make check-floorplan-fails`` widens the die by one site and
+expects exactly that failure.
+
+Tests
+~~~~~
+
+Each test was run on the RTL before the repairs (573e6bb) with the new testbench, and on the
+repaired RTL. Lines from the runs before:
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 8118: class 1 credits held, 3 SEND_HI on lane 0, lane 1 idle: thread 1's write had not left 1697 cycles after its event, at most 50 allowed
+   BENCH FAIL: cycle 10557: class 1 credits held, 4 SEND_HI on lane 0, lane 1 idle: thread 1's write had not left 1697 cycles after its event, at most 50 allowed
+   BENCH FAIL: cycle 13006: class 1 credits held, 3 SEND_HI on lane 0, lane 1 looping: thread 1's write had not left 1697 cycles after its event, at most 50 allowed
+   BENCH FAIL: cycle 15440: class 1 credits held, 4 SEND_HI on lane 0, lane 1 looping: thread 1's write had not left 737 cycles after the loop's message, at most 50 allowed
+   BENCH FAIL: cycle 16080: class 0 message after class 1 messages without credits: it had not left 300 cycles after the event, at most 50 allowed
+   BENCH FAIL: cycle 53196: code rewritten, A run 0 after B: the lines of entry 0xc00 put 2, 1 and 2 in the message, the last fills wrote 2
+   BENCH FAIL: cycle 113579: CODE_BASE moved, A run 0 after B: the lines of entry 0xc00 put 2, 1 and 2 in the message, the last fills wrote 2
+
+On the repaired RTL every run passes. With the class 1 credits held, thread 1's write left 13
+cycles and its class 0 message 17 cycles after its event. With four ``SEND_HI`` on lane 0 and
+lane 1 busy, thread 1 went to lane 1's slot and its packets left after the loop's message, before
+the credits returned. Every run of handler A after B carried the new code. The model now matches
+a message against the oldest expected message of its class in an activation, and the mixed-class
+case fails with the old strict model, so the relaxed matching is exercised.
+
+ECO stage
+---------
+
+The first ``make signoff`` call on the routed tile (at d5a0965) judged round 0 one corner a
+session and found hold -1.1 ps at FF (``u_event_queue/u_evq/u_macro/wdata_in[39]``) and 18 slew
+misses at SS, 19 at FF, all on one net of the thread manager: ``u_thread_mgr/net5268``, a BUFx10
+driving 49 loads over 39 x 24 um, whose extracted wire gave up to 352 ps at its far loads against
+the 320 ps limit. Round 1 inserted 5 hold buffers and 1 slew buffer and routed to 0 violations,
+but left six nets unrouted (FLW-0083), so the stage kept round 0.
+
+A run of the round with ``design_is_routed -verbose`` named the six nets, all new ones from the
+repair. A probe after ``global_route -end_incremental`` showed the six changed nets with guides
+(5 to 190) and the six new ones with none. With ``global_route -start_incremental`` moved ahead of
+the repair, the new nets got guides (2 to 203) and the repair was the same. That is the fix in
+``flow/eco.tcl`` (6cd9107), and the build was run again from the ECO stage with it:
+
+.. code-block:: text
+
+   [INFO FLW-0171] FF alone: worst setup 197.3 ps, worst hold -1.1 ps, 19 slew or capacitance violations.
+   [INFO FLW-0171] SS alone: worst setup 34.5 ps, worst hold 25.1 ps, 18 slew or capacitance violations.
+   [INFO FLW-0081] ECO round 1: setup 34.5 ps, hold -1.1 ps, 19 slew or capacitance, 0 antenna violations.
+   [INFO FLW-0082] ECO round 1: wires taken out of 12 new or changed nets.
+   [INFO FLW-0171] FF alone: worst setup 197.3 ps, worst hold 5.5 ps, 0 slew or capacitance violations.
+   [INFO FLW-0171] SS alone: worst setup 34.5 ps, worst hold 27.9 ps, 0 slew or capacitance violations.
+   [INFO FLW-0087] ECO stage keeps round 1.
+
+This is the first ECO round of any build that ran to the end.

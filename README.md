@@ -195,14 +195,12 @@ Known weaknesses:
 - The scan chains mix clock domains and gated branches without lockup latches. Their hold is
   judged by timing and mended with delay cells at the scan inputs (7,079 in this build), and the
   flush simulation checks only connection, order and inversion.
-- Hold at FF is thin: +4.9 ps in sign-off on the seventh build, and the same in the ECO stage's
-  judgement at FF alone, on macro views that are typical only. No ECO round has yet run to the end
-  on a routed build. A test round on the second build stopped on DRT-1231; the first real round,
-  on the fourth tree's build, hit DRT-1231 twice, took those nets' wires out as `flow/eco.tcl`
-  does, and ended at 218 violations with nets unrouted, so the stage kept the unrepaired database
-  (runs/clock_tree_route.rst). The sixth build's round, started on a hold miss that only a
-  two-corner session showed (runs/eco_judge.rst), did the same. The cause of DRT-1231 on
-  untouched nets is not found.
+- Hold at FF is thin, on macro views that are typical only. The eighth build's routed tile read
+  -1.1 ps at FF and 19 slew misses on one 49-load net, and its ECO round, the first of any build
+  to run to the end, repaired both with 6 buffers (runs/signoff_run8.rst). Earlier rounds had
+  stopped on DRT-1231, or left the repair's new nets without global route guides and unrouted;
+  the second cause is mended in `flow/eco.tcl`, the cause of DRT-1231 on untouched nets is not
+  found.
 - The cts and groute stages repair hold with both corners loaded, where `cfg_clk` capture paths
   read 76.6 ps worse at FF than with FF alone, so they add delay cells that FF alone does not
   need (runs/eco_judge.rst).
