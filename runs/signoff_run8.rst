@@ -7,7 +7,7 @@ from synthesis on a clean clone with an empty HOME, on this machine (15 cores, 4
 Makefile's settings.
 
 - ``make route`` ran at commit 55d9067, 00:59 to 02:20 (1 h 21 min; detailed routing 34 min 42 s,
-  33.7 GB at its peak, 0 violations after 5 rounds, 627,068 um).
+  33.7 GB at its peak, 0 violations after 8 rounds, 627,068 um).
 - The clone moved to d5a0965 and ran ``make signoff``. Its ECO stage kept the unrepaired
   database (below), and the call was stopped in the sign-off command.
 - The clone moved to 6cd9107, with the mended ECO stage, and ran ``make signoff`` again, from the
