@@ -330,3 +330,43 @@ and the DRC count is the router's own.
      - 0
      - 11,560 + 7,303
      - signoff_run7.rst
+   * - first egress repair, an outgoing message per class, synthesis and floorplan only
+     - 7eebdcb
+     - floorplan (stopped: 54.4% at the floorplan)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10,237 + 7,303 (floorplan)
+     - signoff_run8.rst
+   * - eighth ``make signoff``, repaired RTL and widened die, through detailed routing
+     - 55d9067
+     - route
+     - +30.4 (global routes)
+     - 0.0
+     - +15.0 (FF, global routes)
+     - 0
+     - 0 after 8 rounds
+     - 11,992 + 7,303
+     - signoff_run8.rst
+   * - eighth build, ECO stage of d5a0965
+     - d5a0965
+     - eco (round 1 left its 6 new nets unrouted, round 0 kept), stopped in sign-off
+     - +34.5 (extracted)
+     - 0.0
+     - -1.1 (FF), 19 slew misses
+     - 
+     - 0
+     - 11,992 + 7,303
+     - signoff_run8.rst
+   * - eighth build from the ECO stage, mended incremental global route
+     - 6cd9107
+     - GDS, views, full sign-off run (clocks fails on TT clock-pin slew), own checks (clock tree, hot spots and utilization fail)
+     - +25.8 (extracted)
+     - 0.0
+     - +0.3 (FF)
+     - 0
+     - 0
+     - 11,992 + 7,303
+     - signoff_run8.rst

@@ -121,3 +121,61 @@ the repair, the new nets got guides (2 to 203) and the repair was the same. That
    [INFO FLW-0087] ECO stage keeps round 1.
 
 This is the first ECO round of any build that ran to the end.
+
+Stages
+------
+
+.. include:: signoff_run8_stages.rst
+
+The route rounds above are those of ``make route``; the ECO round routed its 12 nets to 0
+violations in 8 rounds. Wall times: synthesis and floorplan 1.2 min, placement 10.3, scan 0.2,
+tree 5.4, cts 8.0, groute 13.3, fill 1.1, detailed routing 38.5; on the mended run the ECO stage
+28 min (one round, 13 min of it in the router), the ``vt`` stage 41 min (stopped at its 2400 s
+limit), final and views 6 min and the sign-off command 17 min (11 threads), with the own checks
+beside and after it.
+
+Vt balance
+----------
+
+.. code-block:: text
+
+   Balance: stopped at the time limit, worst pair 27.0 ps
+   Balance: 1208 trials, 414 steps kept (369 strict, 45 relaxed) on 270 cells, 34 pairs left above the bound
+   Setup: 0 changes taken back; worst max slack 25.8 ps, cfg_clk corrected
+   Hold: 0 changes taken back; worst min slack 0.3 ps, cfg_clk corrected
+   After, SS: 34110 pairs, worst skew 29.8 ps (28.4 nominal), 526 above 23.1 ps; latencies 124.4 to 422.9 ps
+   After, FF: 34110 pairs, worst skew 42.5 ps (40.5 nominal), 243 above 23.1 ps; latencies 78.7 to 275.3 ps
+
+Unlike the seventh build's, the balance ran to its time limit, and it lowered the FF hold slack
+from 5.5 ps to 0.3 ps.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   SIGNOFF FAIL evt_tile (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+   setup/func/SS   0.025813 ns, u_spm/buffer_words[79]$_DFF_P_/QN to g_lane[0].u_lane/g_bank[0].g_register[4].value[26]$_DFF_P_/D
+   hold/func/SS    0.017307 ns, u_egress/send_op[174]$_DFF_P_/QN to u_egress/out_op[174]$_DFF_P_/D
+   hold/func/FF    0.000309 ns, g_lane[0].u_lane/g_bank[0].g_register[13].value[17]$_DFF_P_/QN to u_context_store/g_ctx[6].u_ram/u_macro/wdata_in[49]
+   setup/shift/SS  0.87943 ns, u_mbist/done$_SDFFE_PN0P_/QN to u_tap/u_status_sync/stage1[16]$_DFF_P_/D
+   drop/VDD        1.7411 % (at most 2.4), 12.2 mV at u_context_store/g_ctx[0].u_ram/u_macro (12.496, 125.508)
+   drop/VSS        1.7291 % (at most 2.4), 12.1 mV at u_context_store/g_ctx[0].u_ram/u_macro (12.496, 125.124)
+   slew/func/SS    0 pins over; worst u_dispatch/_4553_/A 0.3085 ns (at most 0.32)
+   capacitance     0 pins over; worst u_context_store/g_ctx[4].u_ram/_363_/Y 15.28 fF at FF (at most 23.04)
+   clock slew/TT   75.775 ps (at most 60), u_fetch/buffer_valid[3]$_SDFFE_PN0P_/CLK; 35 of 11515 pins over
+   port spread     29.6 ps for clk at SS (at most 55.6)
+
+Crossings passed with the TAP's agreement filter and the new reason of the BIST status entry
+(11 of 11 items); sign-off notes that it judges structure only, so the agreement itself rests on
+the reasoning in the entry. Power was 108.1 mW at TT at the virus load, 67,860 cells in sign-off's
+count (89,370 placed standard cells, 11,992 um2), 627,080 um of wire, 0 DRC markers judged
+(70,526 stock markers set aside). The bench figures were ipc 1.8824 at two lanes, 6 cycles head to
+first issue and 0.9583 virus instructions per cycle and lane. Lock is not applicable in a clone
+outside the project's folder; ``signoff run --only lock`` from the project's folder passed.
+Macro timing and power rest on typical-only views, so slack, power and drop are estimates.
+
+The clock-pin slew miss is new. The pin's leaf, ``clksinknet_clk_3408093``, is a BUFx2 SLVT sink
+buffer of the tree stage with 12 loads over 40 x 18 um, which the Vt balance left alone. It stands
+in ``signoff/pending``, and no fix was attempted in this session.

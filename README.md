@@ -8,8 +8,8 @@ tile is one flat block, `evt_tile`, on ASAP7 at 900 MHz with 14 SRAM macros.
 
 ![Routed tile, signal layers M3 to M7](runs/layout_route.png)
 
-The picture shows the routed tile of the seventh `make signoff` build (commit 7977c9a,
-runs/signoff_run7.rst), signal layers M3 (red) to M7 (teal), drawn from its GDS by
+The picture shows the routed tile of the eighth `make signoff` build (commit 6cd9107,
+runs/signoff_run8.rst), signal layers M3 (red) to M7 (teal), drawn from its GDS by
 `scripts/gds_png.py`. The row of eleven 128x64 macros (context store, event queue, operand
 buffer) stands under the north band of ingress and egress, the lanes fill the middle, and the
 instruction cache and the two scratchpad banks stand in the south-east.
@@ -47,46 +47,49 @@ from the project's folder with the build in its place, ended
 from 16:46 to 17:14 (28 min), with the lock check comparing the locked limits and the record
 check holding its 20 figures to the `runs/signoff.csv` that the build's own sign-off run wrote.
 
-The sign-off command passes, but two of the project's own checks fail on every build: the clock
-tree check (the insertion delay, and register-path skew against the 25 ps budget) and the IR hot
-spot check. Both stand in `signoff/pending`, so the design is not signed off.
+The eighth build carries the repaired RTL and the widened die (runs/signoff_run8.rst). Its
+sign-off run ended `SIGNOFF FAIL evt_tile: 26 passed; failed: clocks`, on the clock-pin slew at
+TT (75.8 ps against 60 at one fetch leaf), which now stands in `signoff/pending`, so the command
+gives SIGNOFF OPEN on that build. No `--release` run was made on it. Three of the project's own
+checks fail on it too: the clock tree check, the IR hot spot check and, since the repairs, the
+utilization check's starting figure. All stand in `signoff/pending`, so the design is not signed
+off, and release 1.0 remains the third build.
 
 ## Targets and results
 
-The RTL is frozen at commit 90e8416 (see Status). Figures come from the seventh `make signoff`
-build and its sign-off run (runs/signoff_run7.rst): every stage from synthesis on a clean clone,
-stages up to detailed routing at commit 33053c9 and the rest at 7977c9a, whose flow content is the
-same for those stages. The clock tree figures are those of the check at commit 1a18eea, run on
-that build. `signoff run` times every mode with extracted parasitics. Rows that name another run
-come from it. Run records are in `runs/`.
+Figures come from the eighth `make signoff` build and its sign-off run (runs/signoff_run8.rst),
+the first with the repaired RTL (see Status): every stage from synthesis on a clean clone, stages
+up to detailed routing at commit 55d9067 and the rest at 6cd9107, whose flow content is the same
+for those stages. `signoff run` times every mode with extracted parasitics. Rows that name another
+run come from it. Run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack, routed, every mode | >= 0 at SS | +36.9 ps at SS (func and bist), +925.6 ps in shift (sign-off) | runs/signoff_run7.rst |
-| hold slack, routed, every mode | >= 0 at FF | +4.9 ps at FF in every mode (sign-off) | runs/signoff_run7.rst |
-| setup / hold on global routes, after repair | >= 0 | +30.0 ps at SS / +15.0 ps at FF (flow estimate) | runs/signoff_run7.rst |
-| global route overflow | 0 | 0 after 1 extra round, 723,050 um | runs/signoff_run7.rst |
-| detailed route violations | 0 | 0 after 7 rounds, 599,309 um of wire | runs/signoff_run7.rst |
-| DRC and LVS | clean | clean: 0 markers judged, 0 shorts, 0 opens, no shape missing from the GDS (sign-off) | runs/signoff_run7.rst |
-| slew and capacitance | within Liberty and SDC | 0 misses in every mode and corner; worst 0.299 ns against 0.32 ns, 17.14 fF against 23.04 fF at SS (sign-off) | runs/signoff_run7.rst |
-| clock-pin slew at TT | <= 60 ps | 58.9 ps (sign-off) | runs/signoff_run7.rst |
-| port registers of clk, spread | <= 55.6 ps | 28.0 ps at SS (sign-off) | runs/signoff_run7.rst |
-| clock skew on register paths | 25 ps (budget) | open: clk 22.0 ps setup, 26.9 ps hold at SS (2 pin pairs over), 16.9 / 20.5 ps at FF; cfg_clk 19.4 / 21.4 ps at SS, 22.0 / 12.7 ps at FF (own check, extracted) | runs/signoff_run7.rst |
-| clock insertion delay | well under a quarter of the period (277.7 ps) | open: clk registers 336.5 to 386.2 ps, cfg_clk to 357.7 ps at SS; 248.8 ps at FF (own check) | runs/signoff_run7.rst |
-| placed setup slack at SS | >= -55 ps (trial gate) | +17.4 ps | runs/signoff_run7.rst |
+| setup slack, routed, every mode | >= 0 at SS | +25.8 ps at SS (func and bist), +879.4 ps in shift (sign-off) | runs/signoff_run8.rst |
+| hold slack, routed, every mode | >= 0 at FF | +0.3 ps at FF in every mode (sign-off), after one ECO round | runs/signoff_run8.rst |
+| setup / hold on global routes, after repair | >= 0 | +30.4 ps at SS / +15.0 ps at FF (flow estimate) | runs/signoff_run8.rst |
+| global route overflow | 0 | 0, 754,208 um | runs/signoff_run8.rst |
+| detailed route violations | 0 | 0 after 8 rounds, 627,068 um of wire; 0 after the ECO round | runs/signoff_run8.rst |
+| DRC and LVS | clean | clean: 0 markers judged, 0 shorts, 0 opens, no shape missing from the GDS (sign-off) | runs/signoff_run8.rst |
+| slew and capacitance | within Liberty and SDC | 0 misses in every mode and corner; worst 0.309 ns against 0.32 ns, 15.28 fF against 23.04 fF (sign-off) | runs/signoff_run8.rst |
+| clock-pin slew at TT | <= 60 ps | open: 75.8 ps at `u_fetch/buffer_valid[3]`, 35 of 11,515 clock pins over (sign-off) | runs/signoff_run8.rst |
+| port registers of clk, spread | <= 55.6 ps | 29.6 ps at SS (sign-off) | runs/signoff_run8.rst |
+| clock skew on register paths | 25 ps (budget) | open: clk 26.6 ps setup, 40.4 ps hold at SS, 24.8 / 33.8 ps at FF; cfg_clk 19.8 / 21.2 ps at SS, 41.0 / 9.4 ps at FF (own check, extracted) | runs/signoff_run8.rst |
+| clock insertion delay | well under a quarter of the period (277.7 ps) | open: clk registers to 402.7 ps, cfg_clk to 383.1 ps at SS; 262.2 ps at FF (own check) | runs/signoff_run8.rst |
+| placed setup slack at SS | >= -55 ps (trial gate) | -6.7 ps | runs/signoff_run8.rst |
 | instructions per cycle per lane | >= 0.9411 | 0.9412 (FIGURE ipc 1.8824, FIGURE lanes 2) | testbench `+test=throughput` |
-| virus instructions per cycle per lane | >= 0.94 | 0.9582 | sign-off, runs/signoff_run7.rst |
+| virus instructions per cycle per lane | >= 0.94 | 0.9583 | sign-off, runs/signoff_run8.rst |
 | queue head to first issue | <= 6 cycles | 6 at worst, when a fill or the other lane's fetch takes the cache in the grant cycle; 5 otherwise, for a fresh thread, the lane's last thread and a thread whose row is read from the context store alike | testbench `+test=latency` |
 | coverage, lines and branches | >= 90% | 100% and 100%, with 3 exclusions | runs/coverage.rst |
-| placed instances | about 71,500 synthesized and 82,000 placed at two lanes (corrected planned size, see below) | 86,028 standard cells and 14 macros placed, taps, fill and decap aside (65,785 in sign-off's count, buffers and ties aside) | runs/signoff_run7.rst |
-| utilization | 53% at the floorplan; the own check's ceiling is 60% routed, the placement density | 58.5% routed without taps and fill, 58.8% with taps (own check) | runs/signoff_run7.rst |
-| outline | 1.25:1, wide in x, fixed at freeze; die area 33,600 to 33,826 um2 | die 205.038 x 164.030 um (33,632 um2), core 200.718 x 160.650 um | runs/signoff_run7.rst |
-| SLVT share of cells | <= 32% | 20.1% of 86,028 cells (own check) | runs/signoff_run7.rst |
-| scan chains | 12, balanced | 12 of 913 to 914 flops, ordered by clock leaf, flush passes on the routed netlist | runs/signoff_run7.rst |
-| power at virus load | | 107.7 mW at TT (sign-off, macros estimated) | runs/signoff_run7.rst |
-| static IR drop at virus power | <= 2.4% per rail | 1.73% VDD, 1.72% VSS at `g_ctx[0]` (sign-off) | runs/signoff_run7.rst |
+| placed instances | about 71,500 synthesized and 82,000 placed at two lanes (corrected planned size, see below) | 89,370 standard cells and 14 macros placed, taps, fill and decap aside (67,860 in sign-off's count, buffers and ties aside); 73,772 from synthesis | runs/signoff_run8.rst |
+| utilization | 53% at the floorplan; the own check's ceiling is 60% routed, the placement density | open: 54.0% at the floorplan after the repairs, on the core kept since the freeze; 59.8% routed without taps and fill, 60.1% with taps (own check) | runs/signoff_run8.rst |
+| outline | 1.25:1, wide in x, fixed at freeze; die area 33,600 to 33,826 um2 | die 205.056 x 164.045 um (33,638 um2), 1,068 reserved M7 track periods wide; core 200.718 x 160.650 um | runs/signoff_run8.rst |
+| SLVT share of cells | <= 32% | 19.8% of 89,370 cells (own check) | runs/signoff_run8.rst |
+| scan chains | 12, balanced | 12 of 947 to 948 flops, ordered by clock leaf, flush passes on the routed netlist | runs/signoff_run8.rst |
+| power at virus load | | 108.1 mW at TT (sign-off, macros estimated) | runs/signoff_run8.rst |
+| static IR drop at virus power | <= 2.4% per rail | 1.74% VDD, 1.73% VSS at `g_ctx[0]` (sign-off) | runs/signoff_run8.rst |
 | IR hot spots | cleared | open: 6 on each rail at the west context macros on sign-off's maps (own check) | runs/signoff_run7.rst |
-| memory macros | 14 | 14, BIST passes through the TAP on the routed netlist, zero-delay and with SDF at SS and FF | runs/signoff_run7.rst |
+| memory macros | 14 | 14, BIST passes through the TAP on the routed netlist, zero-delay and with SDF at SS and FF | runs/signoff_run8.rst |
 
 The macro timing views are typical only, so every slack above is an estimate, as are the power
 and IR drop figures of the macros.
@@ -122,41 +125,47 @@ electrical, which the build no longer needed and which was then taken out. The r
 the same build then ended SIGNOFF PASS (section Release 1.0). The fourth, fifth and sixth
 builds (runs/signoff_run4.rst, runs/signoff_run5.rst, runs/ir_hotspots_build.rst) gave the same
 verdict under signoff 1.6d, the fifth on the Vt-balanced tree and the sixth with the changed grid
-as well, and so did the seventh, built from synthesis in one clone (runs/signoff_run7.rst).
+as well, and so did the seventh, built from synthesis in one clone (runs/signoff_run7.rst). The
+eighth, with the repaired RTL, failed only on the clock-pin slew at TT (runs/signoff_run8.rst).
 
 Closed:
 
-- `signoff run signoff/evt_tile.toml` on the routed tile passes lock, design, bench, coverage,
-  mutants, size, goals, gatesim (24 of 24), equiv, rtl, structure, crossings, placement, macros,
-  grid, power, IR, corners, parasitics, sdc, constrained, exceptions, routing, DRC, LVS, slack,
-  clocks and electrical. Frozen, antenna, rebuilt, levels and faults do not apply (nothing is
-  frozen, the kit has no antenna rules, no view is listed for rebuilding, no macro is a hardened
-  block and no fault of the project's own is listed), and record compares only in a run without
-  `--record`.
-- On the routed netlist, the own checks for the floorplan and scan rules, utilization, the Vt
-  mix, the M7 reservation, the scan flush through all 12 chains, unknown control outputs after
-  reset, memory BIST through the TAP, the abstract against the database, the timing models
-  against flat timing, and memory BIST with SDF at SS and FF pass. Each own check was seen to
-  fail on a bad input. The clock tree and IR hot spot checks fail (Open).
+- `signoff run signoff/evt_tile.toml` on the eighth build's routed tile passes design, bench,
+  coverage, mutants, size, goals, gatesim (24 of 24), equiv, rtl, structure, crossings (with the
+  TAP's agreement filter on the BIST status), placement, macros, grid, power, IR, corners,
+  parasitics, sdc, constrained, exceptions, routing, DRC, LVS, slack and electrical, and fails
+  clocks on the clock-pin slew at TT alone (Open). Lock passes when run from the project's
+  folder; frozen, antenna, rebuilt, levels and faults do not apply (nothing is frozen, the kit has
+  no antenna rules, no view is listed for rebuilding, no macro is a hardened block and no fault of
+  the project's own is listed), and record compares only in a run without `--record`.
+- On the routed netlist, the own checks for the floorplan and scan rules, the Vt mix, the M7
+  reservation, the scan flush through all 12 chains, unknown control outputs after reset, memory
+  BIST through the TAP, the abstract against the database, the timing models against flat
+  timing, and memory BIST with SDF at SS and FF pass. Each own check was seen to fail on a bad
+  input. The clock tree, IR hot spot and utilization checks fail (Open).
 - The hand-off views are built by `make views`: LEF abstract with the pin table, SPEF, netlist,
   SDC, SS and FF Liberty written one corner a session, and GDS.
 
 Open (signoff/pending lists the first):
 
-- Clock tree (`check-clock-tree`, row clock_tree). On the seventh build the latest clk register
-  arrives at 386.2 ps at SS, against a quarter of the period (277.7 ps), and clk reads 26.9 ps of
-  hold skew at SS on 2 pin pairs, one into an SRAM write clock, against the 25 ps budget. clk
-  setup skew (22.0 ps), cfg_clk (19.4 / 21.4 ps, from 42.9 ps in the sixth build) and every
-  figure at FF pass. On the sixth build's database the same balance passes every skew figure.
-  Attempts: three trees up to the third build (runs/clock_tree.rst,
-  runs/clock_tree_levels.rst), a tree balanced on global routes that cut the insertion delay to
-  299.3 ps but read 44.3 ps extracted (runs/clock_tree_route.rst), three spine trees on M5 and
-  M6, the best 239.8 to 274.8 ps and 27.3 ps extracted at a width the kit's tables do not allow
-  (runs/clock_tree_spine.rst), and the Vt balance of the routed tree, which moves no shape
-  (runs/vt_balance.rst), corrected this session for the two-corner latency of cfg_clk and given
-  the check's own pairs (runs/eco_judge.rst). The balance only delays, but for LVT clock gates,
-  so it cannot lower the insertion delay. The earlier reading that the hold of scan chain 8's
-  head limits cfg_clk came from a two-corner session and was wrong.
+- Clock-pin slew at TT (sign-off's clocks check, row `evt_tile:clocks:slew/*/TT`). 75.8 ps
+  against 60 ps at `u_fetch/buffer_valid[3]`, 35 pins over. That pin's leaf is a BUFx2 sink
+  buffer with 12 loads over 40 x 18 um. Not yet attempted: larger sink buffers by ECO, or sink
+  clusters of bounded spread in the tree stage.
+- Clock tree (`check-clock-tree`, row clock_tree). On the eighth build the latest clk register
+  arrives at 402.7 ps at SS, against a quarter of the period (277.7 ps), and clk reads 26.6 ps of
+  setup and 40.4 ps of hold skew at SS, 33.8 ps of hold skew at FF, and cfg_clk 41.0 ps of setup
+  skew at FF, against the 25 ps budget; its Vt balance stopped at its time limit. The seventh
+  build, before the repairs, had only one skew figure over (26.9 ps). Attempts: three trees up to
+  the third build (runs/clock_tree.rst, runs/clock_tree_levels.rst), a tree balanced on global
+  routes that cut the insertion delay to 299.3 ps but read 44.3 ps extracted
+  (runs/clock_tree_route.rst), three spine trees on M5 and M6, the best 239.8 to 274.8 ps and
+  27.3 ps extracted at a width the kit's tables do not allow (runs/clock_tree_spine.rst), and the
+  Vt balance of the routed tree, which moves no shape (runs/vt_balance.rst, runs/eco_judge.rst).
+  The balance only delays, but for LVT clock gates, so it cannot lower the insertion delay.
+- Utilization at the floorplan (`check-utilization`, row utilization). The repairs added 325 um2
+  of cells, so the kept core starts at 54.0% against the 53% it was derived from at the freeze,
+  outside the check's half point; the routed figure, 59.8%, is under the 60% ceiling.
 - IR hot spots (`check-ir-hotspots`, row ir_hotspots). Sign-off's drop maps of the sixth and
   seventh builds show 6 on each rail, all at the west context macros, the worst 12.11 mV (1.73%), within the
   2.4% drop limit. The M5 straps and M7 landings over the register files that this build added
