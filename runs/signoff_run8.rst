@@ -179,3 +179,53 @@ Macro timing and power rest on typical-only views, so slack, power and drop are 
 The clock-pin slew miss is new. The pin's leaf, ``clksinknet_clk_3408093``, is a BUFx2 SLVT sink
 buffer of the tree stage with 12 loads over 40 x 18 um, which the Vt balance left alone. It stands
 in ``signoff/pending``, and no fix was attempted in this session.
+
+Own checks
+----------
+
+``scripts/signoff.sh`` ran 14 own checks beside and after the sign-off command: 10 passed
+(floorplan, Vt mix with 19.8% SLVT, M7 reservation, the scan flush through all 12 chains of 947
+to 948 flops, reset X, memory BIST through the TAP, abstract, boundary timing, memory BIST with SDF
+at SS and FF) and four failed, the sign-off command counted among them:
+
+- ``check-utilization``: 54.0% at the floorplan against the 53% target (half a point allowed);
+  59.8% routed without taps and fill, 60.1% with taps, under the 60% ceiling.
+
+  .. code-block:: text
+
+     violation: utilization at floorplan 54.0%, target 53%
+     cells     89370 instances    11991.8 um2
+     utilization 59.8% without taps and fill, 60.1% with taps, 85.1% with taps, fill and decap
+
+- ``check-clock-tree``:
+
+  .. code-block:: text
+
+     violation: clk has 402.7 ps of insertion delay at SS, above a quarter of the clk period (277.7 ps)
+     violation: cfg_clk has 383.1 ps of insertion delay at SS, above a quarter of the clk period (277.7 ps)
+     violation: clk has 26.6 ps of setup skew on a register path at SS, above 25 ps
+     violation: clk has 40.4 ps of hold skew on a register path at SS, above 25 ps
+     violation: clk has 33.8 ps of hold skew on a register path at FF, above 25 ps
+     violation: cfg_clk has 41.0 ps of setup skew on a register path at FF, above 25 ps
+
+- ``check-ir-hotspots``: 6 hot spots on each rail at the west context macros, the worst 12.19 mV
+  (1.741%) on VDD and 12.10 mV (1.729%) on VSS at ``g_ctx[0]``, as in the sixth and seventh builds
+  (maps ``runs/ir_hotspots/build8_vdd.png`` and ``build8_vss.png``).
+
+The floorplan check also read the new die width rule on this build: clean, while
+``check-floorplan-fails``'s widened copy failed on ``die width 205.110 um is not a whole number
+of reserved M7 track periods (0.192 um), 0.054 um over`` and nothing else (run by hand on the
+scan stage's database). The layout picture ``runs/layout_route.png`` is drawn from this build's
+GDS by ``scripts/gds_png.py``.
+
+What failed or went unchecked
+-----------------------------
+
+- Sign-off's clocks check fails on the clock-pin slew at TT, and the clock tree, utilization and
+  hot spot checks fail. Each stands in ``signoff/pending``. No ``--release`` run was made.
+- The clock tree is worse than the seventh build's, and the Vt balance stopped at its time limit
+  and cut the FF hold slack to 0.3 ps. The cause was not looked into.
+- The repairs' tests run at the ports with the bench's router and gateway. The crossing fix rests
+  on sign-off's structural check and on the reasoning in its entry, since no simulation shows it.
+- An event already in a held lane's slot, or granted in the cycle in which a store through a base
+  register begins to wait, still waits behind that store (README, known weaknesses).

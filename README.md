@@ -88,7 +88,7 @@ run come from it. Run records are in `runs/`.
 | scan chains | 12, balanced | 12 of 947 to 948 flops, ordered by clock leaf, flush passes on the routed netlist | runs/signoff_run8.rst |
 | power at virus load | | 108.1 mW at TT (sign-off, macros estimated) | runs/signoff_run8.rst |
 | static IR drop at virus power | <= 2.4% per rail | 1.74% VDD, 1.73% VSS at `g_ctx[0]` (sign-off) | runs/signoff_run8.rst |
-| IR hot spots | cleared | open: 6 on each rail at the west context macros on sign-off's maps (own check) | runs/signoff_run7.rst |
+| IR hot spots | cleared | open: 6 on each rail at the west context macros on sign-off's maps (own check) | runs/signoff_run8.rst |
 | memory macros | 14 | 14, BIST passes through the TAP on the routed netlist, zero-delay and with SDF at SS and FF | runs/signoff_run8.rst |
 
 The macro timing views are typical only, so every slack above is an estimate, as are the power
@@ -166,8 +166,8 @@ Open (signoff/pending lists the first):
 - Utilization at the floorplan (`check-utilization`, row utilization). The repairs added 325 um2
   of cells, so the kept core starts at 54.0% against the 53% it was derived from at the freeze,
   outside the check's half point; the routed figure, 59.8%, is under the 60% ceiling.
-- IR hot spots (`check-ir-hotspots`, row ir_hotspots). Sign-off's drop maps of the sixth and
-  seventh builds show 6 on each rail, all at the west context macros, the worst 12.11 mV (1.73%), within the
+- IR hot spots (`check-ir-hotspots`, row ir_hotspots). Sign-off's drop maps of the sixth, seventh
+  and eighth builds show 6 on each rail, all at the west context macros, the worst 12.19 mV (1.74%) on the eighth, within the
   2.4% drop limit. The M5 straps and M7 landings over the register files that this build added
   cleared one on each rail and lowered the drop by 1.3 mV (runs/ir_hotspots_build.rst). Gating each register file's clocks
   by its enables clears all of them in the estimate and passes the bench, but it is an RTL change
@@ -204,7 +204,8 @@ Known weaknesses:
 - The scan chains mix clock domains and gated branches without lockup latches. Their hold is
   judged by timing and mended with delay cells at the scan inputs (7,079 in this build), and the
   flush simulation checks only connection, order and inversion.
-- Hold at FF is thin, on macro views that are typical only. The eighth build's routed tile read
+- Hold at FF is thin: +0.3 ps in sign-off on the eighth build, after its Vt balance took it from
+  +5.5 ps, on macro views that are typical only. The eighth build's routed tile read
   -1.1 ps at FF and 19 slew misses on one 49-load net, and its ECO round, the first of any build
   to run to the end, repaired both with 6 buffers (runs/signoff_run8.rst). Earlier rounds had
   stopped on DRT-1231, or left the repair's new nets without global route guides and unrouted;
@@ -272,7 +273,10 @@ first global route aside), 1 h 44 min in detailed routing (12 threads, 32.6 GB a
 writes `runs/signoff.csv` (`--record`); the first took 5 h 34 min. The seventh took 3 h 37 min
 from synthesis to the end of the own checks in one clone: 2 h 14 min to the end of detailed
 routing (1 h 5 min of it in the router, 33.1 GB at its peak), 5.5 min in the ECO stage, 17 min in
-the `vt` stage and 43 min in the sign-off command (runs/signoff_run7.rst). Every later make call on a build must use the build's settings: the own checks
+the `vt` stage and 43 min in the sign-off command (runs/signoff_run7.rst). The eighth took 1 h 21
+min to the end of detailed routing (34 min in the router) and, from the ECO stage on, 28 min in
+the ECO stage with one round, 41 min in the `vt` stage (at its time limit) and 17 min in the
+sign-off command (runs/signoff_run8.rst). Every later make call on a build must use the build's settings: the own checks
 depend on the final database, so a check run with another `VT_BALANCE` sends make back through
 the stamps and builds the `vt` stage and everything after it again (runs/signoff_run5.rst).
 The own checks also compare the abstract with the database (`check-abstract`), the timing models
