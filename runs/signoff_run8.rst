@@ -215,7 +215,8 @@ at SS and FF) and four failed, the sign-off command counted among them:
 The floorplan check also read the new die width rule on this build: clean, while
 ``check-floorplan-fails``'s widened copy failed on ``die width 205.110 um is not a whole number
 of reserved M7 track periods (0.192 um), 0.054 um over`` and nothing else (run by hand on the
-scan stage's database). The layout picture ``runs/layout_route.png`` is drawn from this build's
+scan stage's database, and again by ``make check-floorplan-fails`` in a clean-clone ``make ci`` at
+eee443b, which passed all six steps). The layout picture ``runs/layout_route.png`` is drawn from this build's
 GDS by ``scripts/gds_png.py``.
 
 What failed or went unchecked

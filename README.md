@@ -246,7 +246,8 @@ through placement (`make place`), `signoff run --early` on the placed database, 
 and the floorplan and scan rules script, with its bad inputs. The function checks run beside
 the flow. A clean-clone run at commit e23f18b with an empty HOME passed all six steps in 24
 minutes on 8 threads (flow 1,235 s with function 320 s beside it, early 152 s, placed setup
--3.8 ps), against the 20-minute aim. One at commit 7a5ed1b passed all six in 20 min 20 s.
+-3.8 ps), against the 20-minute aim. One at commit 7a5ed1b passed all six in 20 min 20 s, and one at eee443b, on the repaired RTL, in
+14 min 47 s (flow 677 s, function 187 s beside it, early 89 s, placed setup -6.7 ps).
 
 `make signoff` builds the tile from the RTL to GDS and the hand-off views (`make views`: LEF
 abstract with the pin table, SPEF, netlist, SDC, SS and FF Liberty, GDS), then runs the sign-off
