@@ -820,6 +820,13 @@ interface evt_bench_if;
     end
   end
 
+  // DISPATCH PROBE
+  // Filled only by the probe in the bench module (EVT_SLOT_PROBE), for the log.
+  bit                            slot_probe = 1'b0;
+  logic [LANES-1:0]              probe_slot_full;
+  logic [LANES-1:0][TID_W-1:0]   probe_slot_thread;
+  logic [LANES-1:0]              probe_held;
+
 endinterface
 
 class evt_bench;
@@ -1974,6 +1981,7 @@ class evt_bench;
     held_class_one(2, 1'b0, 1'b1);
     held_class_one(3, 1'b1, 1'b1);
     class_zero_passes();
+    held_lane_slot();
   endtask
 
   // HELD CLASS 1 CREDITS
@@ -1982,12 +1990,15 @@ class evt_bench;
   localparam int E_HOLD_WRITE = 'h420;        // writes a0 to HOLD_ADDRESS, class 0 message with high word a1
   localparam int E_SPIN = 'h430;              // a0 turns, event word a3
   localparam int E_HOLD_MIXED = 'h440;        // E_HOLD_SEND, then a class 0 message with high word a1
+  localparam int E_HOLD_LOOP4 = 'h450;        // HOLD_LOOP_TURNS turns, then E_HOLD_SEND4's messages, operand a0
   localparam logic [31:0] HOLD_ADDRESS = 32'h4000_0040;
   localparam logic [31:0] HOLD_LO_CLASS1 = 32'hFF00_3000;
   localparam logic [31:0] HOLD_LO_CLASS0 = 32'h0000_3000;
   localparam int HOLD_CYCLES = 2000;
   localparam int HOLD_BOUND = 50;
   localparam int SPIN_TURNS = 250;
+  localparam int HOLD_LOOP_TURNS = 150;
+  localparam int LONG_SPIN_TURNS = 400;
 
   task place_hold_programs();
     int top;
@@ -2023,6 +2034,20 @@ class evt_bench;
     put_li(T1, HOLD_LO_CLASS0);
     put(rv_sw(T1, ZERO, win(OFF_SEND_LO)));
     put(rv_sw(A1, ZERO, win(OFF_SEND_HI)));
+    put(rv_sw(ZERO, ZERO, win(OFF_YIELD)));
+
+    org(E_HOLD_LOOP4);
+    put_li(T2, HOLD_LOOP_TURNS);
+    top = here();
+    put(rv_addi(T2, T2, -1));
+    put(rv_bne(T2, ZERO, (top - here()) * 4));
+    put(rv_sw(A0, ZERO, win(OFF_SEND_OP0)));
+    put_li(T0, HOLD_LO_CLASS1);
+    put(rv_sw(T0, ZERO, win(OFF_SEND_LO)));
+    for (int k = 1; k <= 4; k++) begin
+      put(rv_addi(T1, ZERO, k));
+      put(rv_sw(T1, ZERO, win(OFF_SEND_HI)));
+    end
     put(rv_sw(ZERO, ZERO, win(OFF_YIELD)));
 
     org(E_SPIN);
@@ -2172,6 +2197,112 @@ class evt_bench;
 
     bus.rx_hold[1] = 1'b0;
     wait_quiet({what, ", credits returned"});
+    check_counters(what);
+  endtask
+
+  // Thread 0 loops on lane 0 and thread 2 longer on lane 1, so thread 1's event goes to the slot of
+  // lane 0 while both lanes run. Thread 0's class 1 messages then use up the credits and its fourth
+  // SEND_HI holds lane 0. Thread 1's write and class 0 message must leave within HOLD_BOUND cycles
+  // of the loop's message, once lane 1 is free, while the credits are still held.
+  task held_lane_slot();
+    int tid;
+    int base;
+    longint start;
+    longint looped;
+    longint arrival;
+    longint deadline;
+    longint spun;
+    longint written;
+    longint sent;
+    longint due;
+    longint slotted;
+    longint held;
+    bit was_held;
+    logic [31:0] data;
+    logic [31:0] high;
+    string what;
+    string probe;
+
+    what = "event in the slot of a lane held by class 1 credits";
+    core_reset(1'b1);
+    configure(9'h013);
+    for (int t = 0; t < 3; t++) alloc_known(E_PARK, tid);
+    wait_quiet("threads for the held lane's slot");
+
+    // warm the cache
+    data = 32'hD0D0_0020;
+    high = 32'h0000_0030;
+    send_event(0, E_HOLD_LOOP4, 32'hA000_0003);
+    send_event(1, E_HOLD_WRITE, 32'hD000_0020, 32'h0000_0300);
+    send_event(2, E_SPIN, 2, 0, 0, HOLD_LO_CLASS0);
+    wait_quiet("held lane's slot warm-up");
+
+    // thread 0 on lane 0, thread 2 on lane 1, thread 1 to the slot of lane 0
+    base = bus.msg_log.size();
+    bus.rx_hold[1] = 1'b1;
+    send_event(0, E_HOLD_LOOP4, 32'hA0A0_0020);
+    while (tx_pending() > 0) @(posedge bus.clk);
+    start = bus.tx_last_body_edge;
+    while (bus.cycle < start + 20) @(posedge bus.clk);
+    send_event(2, E_SPIN, LONG_SPIN_TURNS, 0, 0, HOLD_LO_CLASS0);
+    while (tx_pending() > 0) @(posedge bus.clk);
+    looped = bus.tx_last_body_edge;
+    while (bus.cycle < start + 60) @(posedge bus.clk);
+    send_event(1, E_HOLD_WRITE, data, high);
+    while (tx_pending() > 0) @(posedge bus.clk);
+    arrival = bus.tx_last_body_edge;
+
+    // credits held past the loop's message
+    slotted = -1;
+    held = -1;
+    was_held = 1'b0;
+    spun = -1;
+    deadline = start + 2 * HOLD_CYCLES;
+    while (bus.cycle < deadline) begin
+      @(posedge bus.clk);
+      if (bus.slot_probe) begin
+        if (slotted < 0 && bus.probe_slot_full[0] && bus.probe_slot_thread[0] == 1) slotted = bus.cycle;
+        if (bus.probe_held[0] && !was_held) held = bus.cycle;
+        was_held = bus.probe_held[0];
+      end
+
+      // The loop's message has the same event word as thread 1's, so it is told apart by its high word.
+      for (int i = base; spun < 0 && i < bus.msg_log.size(); i++) begin
+        if (bus.msg_log[i].head[31:0] == HOLD_LO_CLASS0 && bus.msg_log[i].head[63:32] != high) begin
+          spun = bus.msg_log[i].head_edge;
+          deadline = spun + 4 * HOLD_BOUND;
+        end
+      end
+    end
+
+    written = write_edge(HOLD_ADDRESS, data);
+    sent = message_edge(base, {high, HOLD_LO_CLASS0});
+    probe = "";
+    if (bus.slot_probe)
+      probe = $sformatf(", thread 1 in lane 0's slot from %0d, lane 0 held from %0d", slotted < 0 ? -1 : slotted - start, held < 0 ? -1 : held - start);
+    $display("memory: %s: from thread 0's event, thread 2's event in at edge %0d, thread 1's at %0d, loop's message from %0d, write from %0d, class 0 message from %0d%s",
+             what, looped - start, arrival - start, spun < 0 ? -1 : spun - start, written < 0 ? -1 : written - start,
+             sent < 0 ? -1 : sent - start, probe);
+
+    check(spun >= 0, $sformatf("%s: the loop on lane 1 sent nothing before the class 1 credits came back", what));
+    check(message_edge(base, {32'h3, HOLD_LO_CLASS1}) < 0, $sformatf("%s: the third class 1 message left without a credit", what));
+    due = spun < 0 ? arrival : spun;
+    check(written >= 0 && written - due <= HOLD_BOUND,
+          $sformatf("%s: thread 1's write %s the loop's message, at most %0d allowed", what, leave_text(written, due, deadline), HOLD_BOUND));
+    check(sent >= 0 && sent - due <= HOLD_BOUND,
+          $sformatf("%s: thread 1's class 0 message %s the loop's message, at most %0d allowed", what, leave_text(sent, due, deadline), HOLD_BOUND));
+
+    // credits back: thread 0's class 1 messages leave in SEND_HI order
+    bus.rx_hold[1] = 1'b0;
+    wait_quiet({what, ", credits returned"});
+    for (int k = 2; k <= 4; k++) begin
+      longint earlier;
+      longint later;
+      earlier = message_edge(base, {32'(k - 1), HOLD_LO_CLASS1});
+      later = message_edge(base, {32'(k), HOLD_LO_CLASS1});
+      check(earlier >= 0 && later > earlier,
+            $sformatf("%s: class 1 message %0d of thread 0 left at edge %0d, message %0d at edge %0d", what, k, later, k - 1, earlier));
+    end
     check_counters(what);
   endtask
 
@@ -4500,6 +4631,19 @@ module evt_tile_tb;
       bus.macro_reads[MAC_SPM0 + 1] += longint'(dut.u_spm.u_bank1.u_macro.ce_in & ~dut.u_spm.u_bank1.u_macro.we_in);
       bus.macro_writes[MAC_SPM0 + 1] += longint'(dut.u_spm.u_bank1.u_macro.ce_in & dut.u_spm.u_bank1.u_macro.we_in);
     end
+  end
+`endif
+
+`ifdef EVT_SLOT_PROBE
+  // DISPATCH PROBE
+  // It reaches inside the tile, so it is built only to read a case's log and never for the
+  // sign-off or gate-level runs. It samples on the falling edge, clear of the flops' updates.
+  initial bus.slot_probe = 1'b1;
+
+  always @(negedge bus.clk) begin
+    bus.probe_slot_full = dut.u_dispatch.slot_full;
+    bus.probe_slot_thread = dut.u_dispatch.slot_thread;
+    bus.probe_held = dut.lane_held;
   end
 `endif
 
