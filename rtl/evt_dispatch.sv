@@ -75,6 +75,19 @@ module evt_dispatch
   logic [LANES-1:0]             idle_bank;
   logic [LANES-1:0]             lane_empty;
 
+  // SLOT MOVES
+  // An event of another thread in the slot of a lane whose activation waits for a window store is
+  // copied from its bank into a free lane, so that it never waits for that store's credit.
+  logic [LANES-1:0]       held_q;
+  logic [LANES-1:0][1:0]  draining;        // the bank's last activation has yielded and still writes
+  logic [LANES-1:0]       movable;
+  logic                   move;
+  logic [1:0]             move_from;
+  logic [1:0]             move_to;
+  logic                   move_valid;      // the copy, one cycle after the move
+  logic [1:0]             move_lane;
+  logic                   move_bank;
+
   // LOAD PIPELINE
   logic              load_stage1_valid;
   logic [1:0]        load_stage1_lane;
@@ -128,9 +141,28 @@ module evt_dispatch
     end
   end
 
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      movable[l] = held_q[l] & running[l] & slot_full[l] & slot_valid[l]
+                 & ~(slot_same[l] & (slot_bank[l] == cur_bank[l])) & ~draining[l][slot_bank[l]];
+    end
+    move = 1'b0;
+    move_from = '0;
+    move_to = '0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      for (int d = LANES - 1; d >= 0; d--) begin
+        if (movable[l] && idle_ok[d] && d != l && !load_stage1_valid) begin
+          move = 1'b1;
+          move_from = 2'(l);
+          move_to = 2'(d);
+        end
+      end
+    end
+  end
+
   assign drop_head = head_valid & ~head_live;
-  assign same_go = head_valid & head_live & head_owned & owner_slot_free;
-  assign idle_go = head_valid & head_live & ~head_owned & (|idle_ok);
+  assign same_go = head_valid & head_live & head_owned & owner_slot_free & ~move;
+  assign idle_go = head_valid & head_live & ~head_owned & (|idle_ok) & ~move;
   assign grant = same_go | idle_go;
   assign grant_lane = same_go ? head_lane : pick;
   assign grant_bank = same_go ? head_bank : idle_bank[pick];
@@ -183,17 +215,25 @@ module evt_dispatch
   logic [LANES-1:0][1:0]  pend_next;
   logic [LANES-1:0]       target_bank;
   logic [LANES-1:0]       idle_ok_next;
+  logic [LANES-1:0]       move_out;
+  logic [LANES-1:0]       move_in;
+  logic [LANES-1:0][1:0]  move_free;
+  logic [LANES-1:0][1:0]  move_load;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       grant_here[l] = grant & ~grant_kill & (grant_lane == 2'(l));
+      move_out[l] = move & (move_from == 2'(l));
+      move_in[l] = move & (move_to == 2'(l));
       kill[l] = yield[l] & yield_term[l] & slot_full[l] & (slot_thread[l] == yield_thread[l]);
-      slot_full_next[l] = (slot_full[l] & ~start[l] & ~kill[l]) | grant_here[l];
+      slot_full_next[l] = (slot_full[l] & ~start[l] & ~kill[l] & ~move_out[l]) | grant_here[l] | move_in[l];
       running_next[l] = start[l] | (running[l] & ~yield[l]);
       cur_bank_next[l] = start[l] ? slot_bank[l] : cur_bank[l];
 
       for (int b = 0; b < 2; b++) begin
         load_here[l][b] = grant_here[l] & idle_go & (grant_bank == 1'(b));
+        move_free[l][b] = move_out[l] & (slot_bank[l] == 1'(b));
+        move_load[l][b] = move_in[l] & (idle_bank[l] == 1'(b));
         drain_here[l][b] = drained[l] & (drained_bank[l] == 1'(b));
         term_here[l][b] = bank_term[l][b] | (yield[l] & yield_term[l] & (yield_bank[l] == 1'(b)));
         in_use[l][b] = (running[l] & (cur_bank[l] == 1'(b)))
@@ -201,10 +241,10 @@ module evt_dispatch
         cancel_here[l][b] = same_go & (grant_lane == 2'(l)) & (grant_bank == 1'(b));
         free_here[l][b] = (drain_here[l][b] & ~in_use[l][b] & term_here[l][b])
                         | (wb_done & (wb_lane == 2'(l)) & (wb_sel_bank == 1'(b)));
-        busy_next[l][b] = (bank_busy[l][b] & ~free_here[l][b]) | load_here[l][b];
-        term_next[l][b] = term_here[l][b] & ~load_here[l][b];
+        busy_next[l][b] = (bank_busy[l][b] & ~free_here[l][b] & ~move_free[l][b]) | load_here[l][b] | move_load[l][b];
+        term_next[l][b] = term_here[l][b] & ~load_here[l][b] & ~move_load[l][b] & ~move_free[l][b];
         pend_next[l][b] = (wb_pend[l][b] | (drain_here[l][b] & ~in_use[l][b] & ~term_here[l][b]))
-                        & ~cancel_here[l][b];
+                        & ~cancel_here[l][b] & ~move_free[l][b];
       end
 
       // A running lane loads its other bank. A lane that runs nothing takes the bank it did not
@@ -235,7 +275,12 @@ module evt_dispatch
       for (int l = 0; l < LANES; l++) begin
         for (int b = 0; b < 2; b++) begin
           logic [TID_W-1:0] holder;
-          holder = load_here[l][b] ? head_thread : bank_thread[l][b];
+          if (move_load[l][b]) begin
+            holder = slot_thread[move_from];
+          end
+          else begin
+            holder = load_here[l][b] ? head_thread : bank_thread[l][b];
+          end
           if (busy_next[l][b] && !term_next[l][b] && holder == next_head_thread[p]) begin
             owned_next[p] = 1'b1;
             owner_lane_next[p] = 2'(l);
@@ -285,7 +330,7 @@ module evt_dispatch
     end
     for (int l = 0; l < LANES; l++) begin
       for (int b = 0; b < 2; b++) begin
-        wb_taken[l][b] = wb_found & (wb_pick_lane == 2'(l)) & (wb_pick_bank == 1'(b));
+        wb_taken[l][b] = wb_found & ~move & (wb_pick_lane == 2'(l)) & (wb_pick_bank == 1'(b));
       end
     end
   end
@@ -303,8 +348,23 @@ module evt_dispatch
       idle_ok <= {LANES{1'b1}};
       idle_bank <= {LANES{1'b1}};
       lane_empty <= {LANES{1'b1}};
+      held_q <= '0;
+      draining <= '0;
+      move_valid <= 1'b0;
     end
     else begin
+      held_q <= held;
+      move_valid <= move;
+      for (int l = 0; l < LANES; l++) begin
+        for (int b = 0; b < 2; b++) begin
+          if (yield[l] && yield_bank[l] == 1'(b)) begin
+            draining[l][b] <= 1'b1;
+          end
+          else if (drain_here[l][b]) begin
+            draining[l][b] <= 1'b0;
+          end
+        end
+      end
       slot_full <= slot_full_next;
       running <= running_next;
       cur_bank <= cur_bank_next;
@@ -315,13 +375,16 @@ module evt_dispatch
       idle_bank <= target_bank;
       lane_empty <= ~running_next;
       for (int l = 0; l < LANES; l++) begin
-        if (start[l] || kill[l]) begin
+        if (start[l] || kill[l] || move_out[l]) begin
           slot_valid[l] <= 1'b0;
         end
         else if (grant_here[l]) begin
           slot_valid[l] <= same_go;
         end
         else if (load_stage1_valid && load_stage1_lane == 2'(l)) begin
+          slot_valid[l] <= 1'b1;
+        end
+        else if (move_valid && move_lane == 2'(l)) begin
           slot_valid[l] <= 1'b1;
         end
       end
@@ -337,9 +400,19 @@ module evt_dispatch
         slot_same[l] <= same_go;
         slot_operands[l] <= head_operands;
       end
+      else if (move_in[l]) begin
+        slot_thread[l] <= slot_thread[move_from];
+        slot_entry[l] <= slot_entry[move_from];
+        slot_bank[l] <= idle_bank[l];
+        slot_same[l] <= 1'b0;
+        slot_operands[l] <= slot_operands[move_from];
+      end
       for (int b = 0; b < 2; b++) begin
         if (load_here[l][b]) begin
           bank_thread[l][b] <= head_thread;
+        end
+        else if (move_load[l][b]) begin
+          bank_thread[l][b] <= slot_thread[move_from];
         end
       end
     end
@@ -371,40 +444,26 @@ module evt_dispatch
   assign ctx_ren = load_stage1_valid & ~load_stage1_fresh;
   assign ctx_raddr = load_stage1_thread;
 
-  logic [127:0]     load_operands;
-  logic [CTX_W-1:0] load_context;
-
-  always_comb begin
-    load_operands = slot_operands[0];
-    for (int l = 1; l < LANES; l++) begin
-      if (load_stage2_lane == 2'(l)) begin
-        load_operands = slot_operands[l];
-      end
-    end
-    load_context = load_stage2_fresh ? '0 : ctx_rdata;
-    load_context[A0_LSB +: 128] = load_operands;
-  end
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      load_valid[l] = load_stage2_valid & (load_stage2_lane == 2'(l));
-      load_bank[l] = load_stage2_bank;
-      load_regs[l] = load_context;
-    end
-  end
-
   // WRITE-BACK
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_valid <= 1'b0;
     end
     else begin
-      wb_valid <= wb_found;
+      wb_valid <= wb_found & ~move;
     end
   end
 
+  // A move reads the slot's bank through the write-back port in the cycle after it, so it takes
+  // that cycle from the write-back.
   always_ff @(posedge clk) begin
-    if (wb_found) begin
+    if (move) begin
+      wb_lane <= move_from;
+      wb_sel_bank <= slot_bank[move_from];
+      move_lane <= move_to;
+      move_bank <= idle_bank[move_to];
+    end
+    else if (wb_found) begin
       wb_lane <= wb_pick_lane;
       wb_sel_bank <= wb_pick_bank;
       wb_thread <= bank_thread[wb_pick_lane][wb_pick_bank];
@@ -422,6 +481,38 @@ module evt_dispatch
     end
     for (int l = 0; l < LANES; l++) begin
       wb_bank[l] = wb_sel_bank;
+    end
+  end
+
+  // A move copies the bank read through the write-back port, and the operands are merged again,
+  // because a same-thread event keeps them out of its bank until it starts.
+  logic [1:0]       load_lane;
+  logic [127:0]     load_operands;
+  logic [CTX_W-1:0] load_context;
+
+  assign load_lane = move_valid ? move_lane : load_stage2_lane;
+
+  always_comb begin
+    load_operands = slot_operands[0];
+    for (int l = 1; l < LANES; l++) begin
+      if (load_lane == 2'(l)) begin
+        load_operands = slot_operands[l];
+      end
+    end
+    if (move_valid) begin
+      load_context = wb_data;
+    end
+    else begin
+      load_context = load_stage2_fresh ? '0 : ctx_rdata;
+    end
+    load_context[A0_LSB +: 128] = load_operands;
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      load_valid[l] = (load_stage2_valid | move_valid) & (load_lane == 2'(l));
+      load_bank[l] = move_valid ? move_bank : load_stage2_bank;
+      load_regs[l] = load_context;
     end
   end
 
