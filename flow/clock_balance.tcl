@@ -210,13 +210,25 @@ proc balance_register_sinks {clock quantile tolerance rounds parasitics} {
         set x 0
         set y 0
         set pins {}
+        set box [list 1e12 1e12 -1e12 -1e12]
         foreach iterm $iterms {
           lassign [[$iterm getInst] getLocation] ix iy
           set x [expr {$x + $ix}]
           set y [expr {$y + $iy}]
+          lassign $box x0 y0 x1 y1
+          set box [list [expr {min($x0, $ix)}] [expr {min($y0, $iy)}] [expr {max($x1, $ix)}] [expr {max($y1, $iy)}]]
           lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         }
         set n [llength $iterms]
+        # This buffer drives the clock pins themselves, so it is sized by their count and spread. On the eighth
+        # build's extracted tile, BUFx2 buffers of this kind clocked the latest registers at SS (402.7 ps), and one
+        # with 12 pins over 41 x 18 um gave 75.8 ps of clock slew at TT against the limit of 60. Swapped into that
+        # tile, a BUFx4 gave 44.2 ps there and a BUFx6f 31.9 ps.
+        lassign $box x0 y0 x1 y1
+        set spread [expr {($x1 - $x0 + $y1 - $y0) / double($dbu)}]
+        if {$n > 4 || $spread > 12} {
+          set cell [expr {$spread > 25 ? "BUFx6f_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}]
+        }
         insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $buffer_name -net_name $net_name \
           -location [list [expr {$x / $n / double($dbu)}] [expr {$y / $n / double($dbu)}]]
         # insert_buffer appends a number to the net name, so the new net is found from a load.
