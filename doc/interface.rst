@@ -444,7 +444,9 @@ behind an earlier packet of the other class or port.
 
 A yield ends the activation only when none of its window stores can still wait, and its packets
 may leave after it has ended. A lane whose activation waits for a window store is given no idle
-thread. An event already in the lane's slot, or a later event of the same thread, waits with it.
+thread, and an event of another thread in its slot, whenever it was given there, moves with its
+registers to a lane that could take an idle thread, in the first cycle in which there is one. Only
+a later event of the waiting activation's own thread waits with it.
 
 Scratchpad
 ~~~~~~~~~~

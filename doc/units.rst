@@ -60,6 +60,13 @@ never loads a bank that holds the current activation or that has not drained.
 
 ``wb_regs`` is the content of bank ``wb_bank``, read without a clock.
 
+When lane ``l`` was held in the last cycle (``held``, the activation waits for a window store) and
+its slot holds an event of another thread whose bank has drained, dispatch moves the event to a
+lane that could take an idle thread. The slot of lane ``l`` empties, its ``slot_valid`` falls
+without ``start``, and in the next cycle ``wb_regs`` of the event's bank is written to the new
+lane's bank through ``load_valid`` with the operands in a0 to a3. The old bank is freed without a
+write-back. No grant and no write-back is made in the cycle of the move.
+
 ``yield`` is high for one cycle when the activation ends, with its thread, its bank, whether it
 terminates the thread (``yield_term``) and whether it made a memory read (``yield_read``). The
 lane may start its slot's event in the next cycle. A yield leaves decode only when flops show that

@@ -220,11 +220,10 @@ Known weaknesses:
   global-route stage was stopped in detailed routing and its repair loop changed (fdd6dc2).
 - Verilator 5.046 kept one NAND of the reset synchronizer at its time-0 value in netlist
   simulation. The testbench drives the DUT from copies of `rst_n` and `scan_mode` to avoid it.
-- A lane whose activation waits for a window store is given no idle thread, but the dispatcher
-  reads that from a flop. An event already in the lane's slot, or granted to it in the cycle in
-  which a store through a base register begins to wait, waits with that store. A yield also waits
-  a cycle behind a message store in execute whenever the lane still holds a message, whether or
-  not that store would wait.
+- A yield waits a cycle behind a message store in execute whenever the lane still holds a
+  message, whether or not that store would wait.
+- An event of another thread leaves the slot of a held lane only when another lane could take an
+  idle thread. With both lanes held it waits, as the queue head does.
 - The latency run reaches head to first issue of 6 by lining up a fill or the other lane's fetch
   with the grant cycle. It fails above 6 but does not ask for 6, so a change that stopped the
   contention lining up would pass with 5. A lane that takes its entry line straight from the cache
