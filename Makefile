@@ -315,12 +315,13 @@ check-m7: $(ODB)
 	ODB=$(ODB) $(OPENROAD) scripts/check_m7_reservation.tcl
 
 # BAD INPUTS
-# A copy whose core has lost its top fifth of rows must fail on the utilization ceiling.
+# A copy whose core has lost its top fifth of rows must fail on the frozen outline and on the utilization ceiling.
 check-utilization-fails: $(ODB)
 	@mkdir -p $(OUT)/cases
 	ODB=$(ODB) BAD=$(OUT)/cases/core_rows_cut.odb $(OPENROAD) tests/cases/core_rows_cut.tcl
 	@if ODB=$(OUT)/cases/core_rows_cut.odb $(OPENROAD) scripts/check_utilization.tcl > $(OUT)/cases/core_rows_cut.log 2>&1; then \
 	  echo "check_utilization passed a core cut by a fifth"; exit 1; fi
+	@grep "frozen from 53% utilization" $(OUT)/cases/core_rows_cut.log
 	@grep "of the core, above 60%" $(OUT)/cases/core_rows_cut.log
 
 # A copy with one lane flop clocked straight from the clk port must fail on register path skew, with that flop in

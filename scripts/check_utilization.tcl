@@ -48,18 +48,22 @@ set plain [share cells macros]
 set with_taps [share cells macros taps]
 set with_fill [share cells macros taps fill decap]
 
-# FLOORPLAN FIGURE
-# The floorplan rounds the core up to whole sites and rows, which moves its figure by well under half a point.
-set target 53.0
+# OUTLINE
+# The 53% starting utilization fixed the outline at the RTL freeze: 53.0% of the frozen netlist's cells and macros
+# over a core of 3,717 sites by 595 rows. Repairs after the freeze don't move the outline, so the core is held to it,
+# and the figure of this netlist at the floorplan is reported without a bound.
+set frozen_width [expr {3717 * 0.054}]
+set frozen_height [expr {595 * 0.270}]
+if {abs(double([$core dx]) / $dbu - $frozen_width) > 0.001 || abs(double([$core dy]) / $dbu - $frozen_height) > 0.001} {
+  violation [format "core %.3f x %.3f um, not the %.3f x %.3f um frozen from 53%% utilization" \
+    [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $frozen_width $frozen_height]
+}
 set property [odb::dbDoubleProperty_find $block floorplan_utilization]
 if {$property eq "NULL"} {
   violation "the database holds no floorplan_utilization property"
   set floorplan ""
 } else {
   set floorplan [$property getValue]
-  if {abs($floorplan - $target) > 0.5} {
-    violation [format "utilization at floorplan %.1f%%, target %.0f%%" $floorplan $target]
-  }
 }
 
 # CEILING
@@ -81,8 +85,8 @@ foreach kind $kinds {
 puts [format "utilization %.1f%% without taps and fill, %.1f%% with taps, %.1f%% with taps, fill and decap" \
   $plain $with_taps $with_fill]
 if {$floorplan ne ""} {
-  puts [format "at floorplan %.1f%% (target %.0f%%), now %+.1f points, ceiling %.0f%%" \
-    $floorplan $target [expr {$plain - $floorplan}] $ceiling]
+  puts [format "at floorplan %.1f%% of the frozen core, now %+.1f points, ceiling %.0f%%" \
+    $floorplan [expr {$plain - $floorplan}] $ceiling]
 }
 if {[llength $violations]} {
   puts "check_utilization: FAIL"
