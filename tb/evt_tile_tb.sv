@@ -825,6 +825,9 @@ interface evt_bench_if;
   bit                            slot_probe = 1'b0;
   logic [LANES-1:0]              probe_slot_full;
   logic [LANES-1:0][TID_W-1:0]   probe_slot_thread;
+  logic [LANES-1:0]              probe_slot_same;
+  logic [LANES-1:0]              probe_running;
+  logic [LANES-1:0][TID_W-1:0]   probe_run_thread;
   logic [LANES-1:0]              probe_held;
 
 endinterface
@@ -1982,6 +1985,7 @@ class evt_bench;
     held_class_one(3, 1'b1, 1'b1);
     class_zero_passes();
     held_lane_slot();
+    held_lane_slot_same_thread();
   endtask
 
   // HELD CLASS 1 CREDITS
@@ -1999,6 +2003,7 @@ class evt_bench;
   localparam int SPIN_TURNS = 250;
   localparam int HOLD_LOOP_TURNS = 150;
   localparam int LONG_SPIN_TURNS = 400;
+  localparam int SHORT_SPIN_TURNS = 100;
 
   task place_hold_programs();
     int top;
@@ -2303,6 +2308,162 @@ class evt_bench;
       check(earlier >= 0 && later > earlier,
             $sformatf("%s: class 1 message %0d of thread 0 left at edge %0d, message %0d at edge %0d", what, k, later, k - 1, earlier));
     end
+    check_counters(what);
+  endtask
+
+  // Thread 1 loops on lane 0 and thread 2 longer on lane 1, and thread 0's event goes to the slot
+  // of lane 0. Thread 1's next event waits at the head until its loop yields, then goes to the slot
+  // of lane 0 as a same-thread event, into thread 1's bank, while thread 0 loops there. Thread 0's
+  // class 1 messages then hold lane 0. Thread 1's write and class 0 message must leave within
+  // HOLD_BOUND cycles of the loop's message on lane 1, while the credits are still held.
+  task held_lane_slot_same_thread();
+    int tid;
+    int base;
+    int runner;
+    longint start;
+    longint looped;
+    longint queued;
+    longint arrival;
+    longint deadline;
+    longint first;
+    longint second;
+    longint spun;
+    longint written;
+    longint sent;
+    longint due;
+    longint slotted;
+    longint vacated;
+    longint held;
+    longint held_last;
+    bit slotted_same;
+    bit held_beside;
+    bit was_held;
+    logic [31:0] data;
+    logic [31:0] high;
+    logic [31:0] first_lo;
+    logic [31:0] spin_lo;
+    string what;
+    string probe;
+
+    what = "same-thread event in the slot of a lane held by class 1 credits";
+    core_reset(1'b1);
+    configure(9'h013);
+    for (int t = 0; t < 3; t++) alloc_known(E_PARK, tid);
+    wait_quiet("threads for the held lane's same-thread slot");
+
+    // warm the cache
+    data = 32'hD0D0_0030;
+    high = 32'h0000_0040;
+    first_lo = lo_word(REPLY_ENTRY, 8'h31);
+    spin_lo = lo_word(REPLY_ENTRY, 8'h32);
+    send_event(1, E_SPIN, 2, 0, 0, first_lo);
+    send_event(0, E_HOLD_LOOP4, 32'hA000_0004);
+    send_event(1, E_HOLD_WRITE, 32'hD000_0030, 32'h0000_0400);
+    send_event(2, E_SPIN, 2, 0, 0, spin_lo);
+    wait_quiet("held lane's same-thread slot warm-up");
+
+    // thread 1 on lane 0, thread 2 on lane 1, thread 0 to the slot of lane 0
+    base = bus.msg_log.size();
+    bus.rx_hold[1] = 1'b1;
+    send_event(1, E_SPIN, SHORT_SPIN_TURNS, 0, 0, first_lo);
+    while (tx_pending() > 0) @(posedge bus.clk);
+    start = bus.tx_last_body_edge;
+    while (bus.cycle < start + 20) @(posedge bus.clk);
+    send_event(2, E_SPIN, LONG_SPIN_TURNS, 0, 0, spin_lo);
+    while (tx_pending() > 0) @(posedge bus.clk);
+    looped = bus.tx_last_body_edge;
+    while (bus.cycle < start + 60) @(posedge bus.clk);
+    send_event(0, E_HOLD_LOOP4, 32'hA0A0_0030);
+    while (tx_pending() > 0) @(posedge bus.clk);
+    queued = bus.tx_last_body_edge;
+
+    // thread 1's next event while its loop still runs
+    while (bus.cycle < start + 100) @(posedge bus.clk);
+    send_event(1, E_HOLD_WRITE, data, high);
+    while (tx_pending() > 0) @(posedge bus.clk);
+    arrival = bus.tx_last_body_edge;
+
+    // credits held past the loop's message
+    slotted = -1;
+    vacated = -1;
+    slotted_same = 1'b0;
+    runner = -1;
+    held = -1;
+    held_last = -1;
+    held_beside = 1'b0;
+    was_held = 1'b0;
+    spun = -1;
+    deadline = start + 2 * HOLD_CYCLES;
+    while (bus.cycle < deadline) begin
+      @(posedge bus.clk);
+      if (bus.slot_probe) begin
+        if (slotted < 0 && bus.probe_slot_full[0] && bus.probe_slot_thread[0] == 1) begin
+          slotted = bus.cycle;
+          slotted_same = bus.probe_slot_same[0];
+          runner = bus.probe_running[0] ? int'(bus.probe_run_thread[0]) : -1;
+        end
+        if (slotted >= 0 && vacated < 0 && !(bus.probe_slot_full[0] && bus.probe_slot_thread[0] == 1)) vacated = bus.cycle;
+        if (bus.probe_held[0] && !was_held) begin
+          held_last = bus.cycle;
+          if (held < 0 && slotted >= 0) begin
+            held = bus.cycle;
+            held_beside = bus.probe_slot_full[0] && bus.probe_slot_thread[0] == 1;
+          end
+        end
+        was_held = bus.probe_held[0];
+      end
+
+      if (spun < 0) begin
+        spun = message_edge(base, {32'h0, spin_lo}, 64'h0000_0000_FFFF_FFFF);
+        if (spun >= 0) deadline = spun + 4 * HOLD_BOUND;
+      end
+    end
+
+    first = message_edge(base, {32'h0, first_lo}, 64'h0000_0000_FFFF_FFFF);
+    second = message_edge(base, {32'h2, HOLD_LO_CLASS1});
+    written = write_edge(HOLD_ADDRESS, data);
+    sent = message_edge(base, {high, HOLD_LO_CLASS0});
+    probe = "";
+    if (bus.slot_probe)
+      probe = $sformatf(", thread 1 in lane 0's slot from %0d to %0d, same thread %0d, lane 0 running thread %0d, lane 0 held at %0d with thread 1 in its slot %0d and from %0d on",
+                        slotted < 0 ? -1 : slotted - start, vacated < 0 ? -1 : vacated - start, slotted_same, runner,
+                        held < 0 ? -1 : held - start, held_beside, held_last < 0 ? -1 : held_last - start);
+    $display("memory: %s: from thread 1's first event, thread 2's event in at edge %0d, thread 0's at %0d, thread 1's second at %0d, thread 1's first message from %0d, thread 0's second class 1 message from %0d, loop's message from %0d, write from %0d, class 0 message from %0d%s",
+             what, looped - start, queued - start, arrival - start, first < 0 ? -1 : first - start,
+             second < 0 ? -1 : second - start, spun < 0 ? -1 : spun - start, written < 0 ? -1 : written - start,
+             sent < 0 ? -1 : sent - start, probe);
+
+    // Check the order of the setup first. A loop that ends too early leaves the second event beside
+    // no held activation, and the case would pass without testing anything.
+    check(first > arrival, $sformatf("%s: thread 1's first message left at edge %0d, before its second event came in at edge %0d", what, first, arrival));
+    check(spun >= 0, $sformatf("%s: the loop on lane 1 sent nothing before the class 1 credits came back", what));
+    check(second >= 0 && second < spun,
+          $sformatf("%s: thread 0's second class 1 message left at edge %0d, not before the loop's message at edge %0d", what, second, spun));
+    check(message_edge(base, {32'h3, HOLD_LO_CLASS1}) < 0, $sformatf("%s: the third class 1 message left without a credit", what));
+
+    due = spun < 0 ? arrival : spun;
+    check(written >= 0 && written - due <= HOLD_BOUND,
+          $sformatf("%s: thread 1's write %s the loop's message, at most %0d allowed", what, leave_text(written, due, deadline), HOLD_BOUND));
+    check(sent >= 0 && sent - due <= HOLD_BOUND,
+          $sformatf("%s: thread 1's class 0 message %s the loop's message, at most %0d allowed", what, leave_text(sent, due, deadline), HOLD_BOUND));
+
+    // credits back: thread 0's class 1 messages leave in SEND_HI order
+    bus.rx_hold[1] = 1'b0;
+    wait_quiet({what, ", credits returned"});
+    for (int k = 2; k <= 4; k++) begin
+      longint earlier;
+      longint later;
+      earlier = message_edge(base, {32'(k - 1), HOLD_LO_CLASS1});
+      later = message_edge(base, {32'(k), HOLD_LO_CLASS1});
+      check(earlier >= 0 && later > earlier,
+            $sformatf("%s: class 1 message %0d of thread 0 left at edge %0d, message %0d at edge %0d", what, k, later, k - 1, earlier));
+    end
+
+    // thread 1's context after the second event
+    // The second event reads only its operands, so thread 1's loop count in s0 is sent once more for
+    // the model to check. A wrong bank under the second event shows in that message.
+    send_event(1, E_SPIN, 2, 0, 0, first_lo);
+    wait_quiet({what, ", thread 1's context"});
     check_counters(what);
   endtask
 
@@ -4643,6 +4804,10 @@ module evt_tile_tb;
   always @(negedge bus.clk) begin
     bus.probe_slot_full = dut.u_dispatch.slot_full;
     bus.probe_slot_thread = dut.u_dispatch.slot_thread;
+    bus.probe_slot_same = dut.u_dispatch.slot_same;
+    bus.probe_running = dut.u_dispatch.running;
+    for (int l = 0; l < LANES; l++)
+      bus.probe_run_thread[l] = dut.u_dispatch.bank_thread[l][dut.u_dispatch.cur_bank[l]];
     bus.probe_held = dut.lane_held;
   end
 `endif
