@@ -108,6 +108,9 @@
           if (leave[i] && u_core.g_lane[l].u_lane.running && !(i == 1 && u_core.g_lane[l].u_lane.memory_yield)) begin
             assert (leave_bank[i] != u_core.g_lane[l].u_lane.current_bank);
           end
+          if (leave[i] && !(i == 1 && u_core.g_lane[l].u_lane.memory_yield)) begin
+            assert (u_core.u_dispatch.draining[l][leave_bank[i]]);
+          end
           if (leave[i]) begin
             assert (u_core.u_dispatch.bank_busy[l][leave_bank[i]]);
             assert (!wb_due[leave_bank[i]]);
