@@ -199,9 +199,14 @@ check-floorplan: $(OUT)/4_scan.odb
 	ODB=$(OUT)/4_scan.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # A copy of the stitched database with one macro mirrored to MX, one with a forked scan chain, one with every chain
-# stitched in name order and one with the die widened off the reserved M7 period must each fail.
+# stitched in name order, one with the die widened off the reserved M7 period and one with a fifth of the core's rows
+# cut must each fail.
 check-floorplan-fails: $(OUT)/4_scan.odb
 	@mkdir -p $(OUT)/cases
+	ODB=$(OUT)/4_scan.odb BAD=$(OUT)/cases/core_rows_cut_scan.odb $(OPENROAD) tests/cases/core_rows_cut.tcl
+	@if ODB=$(OUT)/cases/core_rows_cut_scan.odb $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/cases/core_rows_cut_scan.log 2>&1; then \
+	  echo "check_floorplan passed a core cut by a fifth"; exit 1; fi
+	@grep "frozen from 53% utilization" $(OUT)/cases/core_rows_cut_scan.log
 	ODB=$(OUT)/4_scan.odb BAD=$(OUT)/cases/macro_mx.odb $(OPENROAD) tests/cases/macro_mx.tcl
 	@if ODB=$(OUT)/cases/macro_mx.odb $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/cases/macro_mx.log 2>&1; then \
 	  echo "check_floorplan passed a macro in MX"; exit 1; fi

@@ -34,16 +34,20 @@ if {[$die dx] % $reserved_period != 0} {
     [um [$die dx]] [um $reserved_period] [um [expr {[$die dx] % $reserved_period}]]]
 }
 
-# The floorplan stage records its utilization of standard cells and macros over the core.
+# The 53% starting utilization fixed the core at the RTL freeze, 3,717 sites by 595 rows for the frozen netlist.
+# Repairs after the freeze don't move it, so the core is held to it and this netlist's figure is only reported.
+set frozen_width [expr {3717 * 0.054}]
+set frozen_height [expr {595 * 0.270}]
+if {abs($core_width - $frozen_width) > 0.001 || abs($core_height - $frozen_height) > 0.001} {
+  fail [format "core %.3f x %.3f um, not the %.3f x %.3f um frozen from 53%% utilization" \
+    $core_width $core_height $frozen_width $frozen_height]
+}
 set property [odb::dbDoubleProperty_find $block floorplan_utilization]
 if {$property eq "NULL"} {
   fail "the database holds no floorplan utilization"
   set utilization 0.0
 } else {
   set utilization [$property getValue]
-  if {abs($utilization - 53.0) > 1.0} {
-    fail [format "utilization %.1f%% of the core at floorplan, target 53%%" $utilization]
-  }
 }
 
 set macros {}
