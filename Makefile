@@ -35,7 +35,7 @@ LOGIC_LIBS := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,$(wi
 SYNTH_LIBS := $(patsubst $(LIB_DIR)/%.lib.gz,$(OUT)/lib/%.lib,$(LOGIC_LIBS)) $(OUT)/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 
-.PHONY: synth floorplan pdn place scan tree cts groute fill route eco vt final gds signoff place-gate check-floorplan check-floorplan-fails check-ir-hotspots ci clean FORCE
+.PHONY: synth floorplan pdn place scan tree cts groute fill route eco vt mend final gds signoff place-gate check-floorplan check-floorplan-fails check-ir-hotspots ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(OUT)/1_synth.v
@@ -51,6 +51,7 @@ fill: $(OUT)/6_fill.odb
 route: $(OUT)/6_route.odb
 eco: $(OUT)/6_eco.odb
 vt: $(OUT)/6_vt.odb
+mend: $(OUT)/6_mend.odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 
@@ -82,6 +83,7 @@ $(eval $(call stamp,6_fill,flow/common.tcl flow/scan_repair.tcl flow/layer_rc.tc
 $(eval $(call stamp,6_route,flow/common.tcl flow/route.tcl,$(ROUTE_THREADS) $(ROUTE_END_ITER)))
 $(eval $(call stamp,6_eco,flow/common.tcl flow/scan_repair.tcl flow/groute_repair.tcl flow/extract.tcl flow/eco.tcl flow/eco_judge.tcl $(wildcard constraints/*.sdc),$(SDC) $(ROUTE_THREADS) $(ROUTE_END_ITER) $(ECO_REPAIR) $(ECO_ROUNDS)))
 $(eval $(call stamp,6_vt,flow/common.tcl flow/extract.tcl flow/vt_balance.tcl flow/vt_balance.sh $(wildcard constraints/*.sdc),$(SDC) $(VT_TIME_LIMIT) $(VT_BALANCE)))
+$(eval $(call stamp,6_mend,flow/common.tcl flow/mend.tcl,$(ROUTE_THREADS) $(ROUTE_END_ITER)))
 $(eval $(call stamp,6_final,flow/common.tcl flow/final.tcl,))
 $(eval $(call stamp,6_gds,,$(FLOW_HOME)))
 
@@ -141,7 +143,11 @@ $(OUT)/6_eco.odb: $(OUT)/6_eco.inputs $(OUT)/6_route.odb
 $(OUT)/6_vt.odb: $(OUT)/6_vt.inputs $(OUT)/6_eco.odb
 	if [ "$(VT_BALANCE)" = 1 ]; then flow/vt_balance.sh 2>&1 | tee $(OUT)/logs/6_vt_stage.log; else cp $(OUT)/6_eco.odb $@; fi
 
-$(OUT)/6_final.odb: $(OUT)/6_final.inputs $(OUT)/6_vt.odb
+# Router violations that the routed database kept are mended by routing the nets that cover them again (flow/mend.tcl).
+$(OUT)/6_mend.odb: $(OUT)/6_mend.inputs $(OUT)/6_vt.odb
+	NUM_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/mend.tcl 2>&1 | tee $(OUT)/logs/6_mend.log
+
+$(OUT)/6_final.odb: $(OUT)/6_final.inputs $(OUT)/6_mend.odb
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(OUT)/logs/6_final.log
 
 # GDS

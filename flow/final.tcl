@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $out/6_vt.odb
+read_db $out/6_mend.odb
 global_connect
 check_supply_pins
 check_placement -verbose
