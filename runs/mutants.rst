@@ -60,6 +60,12 @@ mutant on (first two attempts of the first round).
      - both as argued below; 29 of 30 caught over all modules and 19 of 20 in control logic
        (``signoff run signoff/evt_tile.toml --only design,bench,coverage,mutants -j 3``, ``PASS
        mutants 4 of 4 items passed, 236 s``)
+   * - 8
+     - b2505d4, the dispatcher's slot move, with the bench of 1a45330 in the ninth build's sign-off
+       run (f3ae727)
+     - 0, 100 as in round 7
+     - both as argued below; 29 of 30 caught over all modules and 19 of 20 in control logic
+       (``PASS mutants 4 of 4 items passed, 881 s`` in the full run, runs/signoff_run9.rst)
 
 The round 4 run passed: ``PASS mutants 4 of 4 items passed, 246 s``, with bench_ipc 1.8824,
 bench_lanes 2 and bench_head_to_issue 5.

@@ -16,4 +16,4 @@ evt_tile,power_mw,108.419
 evt_tile,setup_slack_ns,0.041502
 evt_tile,synth_cells,75359
 evt_tile,timed_endpoints,86071
-evt_tile,wire_length_um,640870
+evt_tile,wire_length_um,640869
