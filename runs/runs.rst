@@ -370,3 +370,23 @@ and the DRC count is the router's own.
      - 0
      - 11,992 + 7,303
      - signoff_run8.rst
+   * - ninth ``make signoff``, slot move and load-sized sink buffers, through the sign-off command
+     - fbe7963 (own checks at f3ae727)
+     - GDS, views, full sign-off run (SIGNOFF PASS on a database that the router had left with 26 violations), own checks
+     - +41.5 (extracted)
+     - 0.0
+     - +4.1 (FF)
+     - 0
+     - 26 (ECO round kept with them)
+     - 12,203 + 7,303
+     - signoff_run9.rst
+   * - ninth build from the new mend stage
+     - 3566c4b
+     - mend (0 router violations after one attempt), GDS, views, full sign-off run (SIGNOFF PASS), own checks (clock tree, utilization and hot spots fail)
+     - +41.5 (extracted)
+     - 0.0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - 12,203 + 7,303
+     - signoff_run9.rst

@@ -204,3 +204,90 @@ ahead, where the tree stage had set cfg_clk 11.7 ps ahead of clk on placement es
 balance keeps every clock pin's edge at or below the slowest of the tree before it, which was
 108.7 ps on the eighth build with its BUFx2 leaves and 55.1 ps here, so fewer swaps passed, and
 it stopped at its time limit again.
+
+Sign-off
+--------
+
+``scripts/signoff.sh`` on the mended build (clone at 3566c4b, with the bench of 1a45330 and the
+RTL of b2505d4) ended:
+
+.. code-block:: text
+
+   sign-off: SIGNOFF PASS evt_tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   11 passed, 3 failed
+
+Lock is not applicable in a clone outside the project's folder, and record only writes in a
+``--record`` run. The command took 25 min on 11 threads. Its figures: setup +41.5 ps at SS (func
+and bist), +838.6 ps in shift; hold +4.1 ps at FF (shift; +4.4 ps in func); clock-pin slew at
+TT 53.2 ps at worst; port registers of clk spread 38.8 ps; 108.4 mW at TT for the virus workload
+(macros 89.5, clock 8.0, leakage 2.2 mW); static drop 1.748% (12.24 mV); 91,277 placed cells,
+75,359 from synthesis; 640,869 um of wire; coverage 99.8% of lines and branches; 29 of 30 mutants
+caught over all modules and 19 of 20 in control logic, the survivors 0 and 100 as in round 7
+(runs/mutants.rst). The run on the database before the mend stage gave the same verdict and the
+same figures.
+
+Own checks
+----------
+
+Eleven passed: floorplan (with the frozen-outline rule, 54.4% at the floorplan), Vt mix (19.8%
+SLVT), M7 reservation, the scan flush through 12 chains of 947 to 948 flops, reset X, memory BIST
+through the TAP, abstract, boundary timing, and memory BIST with SDF at SS and FF. Three failed:
+
+.. code-block:: text
+
+   clk      registers 11263   346.8   359.4   375.3   393.8   405.6
+   cfg_clk  registers   126   338.7   339.0   361.4   376.4   376.9
+   violation: clk has 31.8 ps of setup skew on a register path at SS, above 25 ps
+   violation: clk has 33.9 ps of hold skew on a register path at SS, above 25 ps
+   violation: cfg_clk has 28.2 ps of setup skew on a register path at SS, above 25 ps
+   violation: cfg_clk has 31.5 ps of hold skew on a register path at SS, above 25 ps
+   violation: clk has 29.3 ps of setup skew on a register path at FF, above 25 ps
+   violation: clk has 31.2 ps of hold skew on a register path at FF, above 25 ps
+   violation: cfg_clk has 36.8 ps of setup skew on a register path at FF, above 25 ps
+   violation: standard cells and macros fill 60.5% of the core, above 60%
+   FAIL ir_hotspots: 6 hot spots on VDD, the worst 12.24 mV (1.748%) at (12.5, 125.5)
+   FAIL ir_hotspots: 6 hot spots on VSS, the worst 12.15 mV (1.736%) at (12.5, 125.1)
+
+The insertion delay (405.6 ps for clk and 376.9 ps for cfg_clk at SS) also stays over a quarter
+of the period. Each miss stands in ``signoff/pending``.
+
+The routed layout of this build is ``runs/layout_route.png`` and its drop maps
+``runs/ir_hotspots/build9_vdd.png`` and ``build9_vss.png``.
+
+.. list-table:: Eighth and ninth builds
+   :header-rows: 1
+
+   * - figure
+     - eighth
+     - ninth
+   * - sign-off verdict
+     - FAIL, clocks
+     - PASS, 27 passed
+   * - clock-pin slew at TT
+     - 75.8 ps, 35 pins over 60
+     - 53.2 ps
+   * - setup at SS / hold at FF
+     - +25.8 / +0.3 ps
+     - +41.5 / +4.1 ps
+   * - latest clk register at SS (own check)
+     - 402.7 ps
+     - 405.6 ps
+   * - skew figures over 25 ps (own check)
+     - 5
+     - 7
+   * - routed utilization (own check)
+     - 59.8%
+     - 60.5%
+   * - placed cells
+     - 89,370
+     - 91,277
+
+Not done or unchecked
+---------------------
+
+- The clock tree is worse than the eighth build's and than the figures before the repairs, and
+  the utilization ceiling is missed. Neither was attempted again within this build.
+- The mend stage's failure path and the ECO stage's acceptance of a routed round with router
+  violations were not exercised on a bad input.
+- No ``--release`` run was made on this build, and a clean-clone ``make ci`` ran at 19a7405 and
+  again after the last flow change (README).

@@ -8,8 +8,8 @@ tile is one flat block, `evt_tile`, on ASAP7 at 900 MHz with 14 SRAM macros.
 
 ![Routed tile, signal layers M3 to M7](runs/layout_route.png)
 
-The picture shows the routed tile of the eighth `make signoff` build (commit 6cd9107,
-runs/signoff_run8.rst), signal layers M3 (red) to M7 (teal), drawn from its GDS by
+The picture shows the routed tile of the ninth `make signoff` build (commits fbe7963 and
+3566c4b, runs/signoff_run9.rst), signal layers M3 (red) to M7 (teal), drawn from its GDS by
 `scripts/gds_png.py`. The row of eleven 128x64 macros (context store, event queue, operand
 buffer) stands under the north band of ingress and egress, the lanes fill the middle, and the
 instruction cache and the two scratchpad banks stand in the south-east.
@@ -55,41 +55,47 @@ checks fail on it too: the clock tree check, the IR hot spot check and, since th
 utilization check's starting figure. All stand in `signoff/pending`, so the design is not signed
 off, and release 1.0 remains the third build.
 
+The ninth build moves an event of another thread out of a held lane's slot and sizes the clock
+sink buffers by their load (runs/signoff_run9.rst). Its sign-off run ended `SIGNOFF PASS
+evt_tile: 27 passed`, with the clock-pin slew at TT at 53.2 ps. Three of the project's own checks
+fail on it: the clock tree, the routed utilization ceiling (60.5% against 60%) and the IR hot
+spots. All three stand in `signoff/pending`, so the design is not signed off. No `--release`
+run was made on it.
+
 ## Targets and results
 
-Figures come from the eighth `make signoff` build and its sign-off run (runs/signoff_run8.rst),
-the first with the repaired RTL (see Status): every stage from synthesis on a clean clone, stages
-up to detailed routing at commit 55d9067 and the rest at 6cd9107, whose flow content is the same
-for those stages. `signoff run` times every mode with extracted parasitics. Rows that name another
+Figures come from the ninth `make signoff` build and its sign-off run (runs/signoff_run9.rst):
+every stage from synthesis on a clean clone at commit fbe7963, then the mend stage, the final
+stage, the views and the sign-off command at 3566c4b. `signoff run` times every mode with extracted parasitics. Rows that name another
 run come from it. Run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack, routed, every mode | >= 0 at SS | +25.8 ps at SS (func and bist), +879.4 ps in shift (sign-off) | runs/signoff_run8.rst |
-| hold slack, routed, every mode | >= 0 at FF | +0.3 ps at FF in every mode (sign-off), after one ECO round | runs/signoff_run8.rst |
-| setup / hold on global routes, after repair | >= 0 | +30.4 ps at SS / +15.0 ps at FF (flow estimate) | runs/signoff_run8.rst |
-| global route overflow | 0 | 0, 754,208 um | runs/signoff_run8.rst |
-| detailed route violations | 0 | 0 after 8 rounds, 627,068 um of wire; 0 after the ECO round | runs/signoff_run8.rst |
-| DRC and LVS | clean | clean: 0 markers judged, 0 shorts, 0 opens, no shape missing from the GDS (sign-off) | runs/signoff_run8.rst |
-| slew and capacitance | within Liberty and SDC | 0 misses in every mode and corner; worst 0.309 ns against 0.32 ns, 15.28 fF against 23.04 fF (sign-off) | runs/signoff_run8.rst |
-| clock-pin slew at TT | <= 60 ps | open: 75.8 ps at `u_fetch/buffer_valid[3]`, 35 of 11,515 clock pins over (sign-off) | runs/signoff_run8.rst |
-| port registers of clk, spread | <= 55.6 ps | 29.6 ps at SS (sign-off) | runs/signoff_run8.rst |
-| clock skew on register paths | 25 ps (budget) | open: clk 26.6 ps setup, 40.4 ps hold at SS, 24.8 / 33.8 ps at FF; cfg_clk 19.8 / 21.2 ps at SS, 41.0 / 9.4 ps at FF (own check, extracted) | runs/signoff_run8.rst |
-| clock insertion delay | well under a quarter of the period (277.7 ps) | open: clk registers to 402.7 ps, cfg_clk to 383.1 ps at SS; 262.2 ps at FF (own check) | runs/signoff_run8.rst |
-| placed setup slack at SS | >= -55 ps (trial gate) | -6.7 ps | runs/signoff_run8.rst |
+| setup slack, routed, every mode | >= 0 at SS | +41.5 ps at SS (func and bist), +838.6 ps in shift (sign-off) | runs/signoff_run9.rst |
+| hold slack, routed, every mode | >= 0 at FF | +4.1 ps at FF in shift, +4.4 ps in func and bist (sign-off), after one ECO round | runs/signoff_run9.rst |
+| setup / hold on global routes, after repair | >= 0 | +29.1 ps at SS / +15.0 ps at FF (flow estimate) | runs/signoff_run9.rst |
+| global route overflow | 0 | 0 | runs/signoff_run9.rst |
+| detailed route violations | 0 | 0 after 5 rounds, 640,859 um of wire; the ECO round kept 26, which the mend stage routed out | runs/signoff_run9.rst |
+| DRC and LVS | clean | clean (sign-off) | runs/signoff_run9.rst |
+| slew and capacitance | within Liberty and SDC | 0 misses in every mode and corner (sign-off) | runs/signoff_run9.rst |
+| clock-pin slew at TT | <= 60 ps | 53.2 ps (sign-off) | runs/signoff_run9.rst |
+| port registers of clk, spread | <= 55.6 ps | 38.8 ps at SS (sign-off) | runs/signoff_run9.rst |
+| clock skew on register paths | 25 ps (budget) | open: clk 31.8 ps setup, 33.9 ps hold at SS, 29.3 / 31.2 ps at FF; cfg_clk 28.2 / 31.5 ps at SS, 36.8 / 16.2 ps at FF (own check, extracted) | runs/signoff_run9.rst |
+| clock insertion delay | well under a quarter of the period (277.7 ps) | open: clk registers to 405.6 ps, cfg_clk to 376.9 ps at SS; 264.6 ps at FF (own check) | runs/signoff_run9.rst |
+| placed setup slack at SS | >= -55 ps (trial gate) | -29.2 ps | runs/signoff_run9.rst |
 | instructions per cycle per lane | >= 0.9411 | 0.9412 (FIGURE ipc 1.8824, FIGURE lanes 2) | testbench `+test=throughput` |
-| virus instructions per cycle per lane | >= 0.94 | 0.9583 | sign-off, runs/signoff_run8.rst |
+| virus instructions per cycle per lane | >= 0.94 | 0.9583 | sign-off, runs/signoff_run9.rst |
 | queue head to first issue | <= 6 cycles | 6 at worst, when a fill or the other lane's fetch takes the cache in the grant cycle; 5 otherwise, for a fresh thread, the lane's last thread and a thread whose row is read from the context store alike | testbench `+test=latency` |
-| coverage, lines and branches | >= 90% | 100% and 100%, with 3 exclusions | runs/coverage.rst |
-| placed instances | about 71,500 synthesized and 82,000 placed at two lanes (corrected planned size, see below) | 89,370 standard cells and 14 macros placed, taps, fill and decap aside (67,860 in sign-off's count, buffers and ties aside); 73,772 from synthesis | runs/signoff_run8.rst |
-| utilization | 53% at the floorplan; the own check's ceiling is 60% routed, the placement density | open: 54.0% at the floorplan after the repairs, on the core kept since the freeze; 59.8% routed without taps and fill, 60.1% with taps (own check) | runs/signoff_run8.rst |
-| outline | 1.25:1, wide in x, fixed at freeze; die area 33,600 to 33,826 um2 | die 205.056 x 164.045 um (33,638 um2), 1,068 reserved M7 track periods wide; core 200.718 x 160.650 um | runs/signoff_run8.rst |
-| SLVT share of cells | <= 32% | 19.8% of 89,370 cells (own check) | runs/signoff_run8.rst |
-| scan chains | 12, balanced | 12 of 947 to 948 flops, ordered by clock leaf, flush passes on the routed netlist | runs/signoff_run8.rst |
-| power at virus load | | 108.1 mW at TT (sign-off, macros estimated) | runs/signoff_run8.rst |
-| static IR drop at virus power | <= 2.4% per rail | 1.74% VDD, 1.73% VSS at `g_ctx[0]` (sign-off) | runs/signoff_run8.rst |
-| IR hot spots | cleared | open: 6 on each rail at the west context macros on sign-off's maps (own check) | runs/signoff_run8.rst |
-| memory macros | 14 | 14, BIST passes through the TAP on the routed netlist, zero-delay and with SDF at SS and FF | runs/signoff_run8.rst |
+| coverage, lines and branches | >= 90% | 99.8% and 99.8% (sign-off) | runs/signoff_run9.rst |
+| placed instances | about 71,500 synthesized and 82,000 placed at two lanes (corrected planned size, see below) | 91,277 standard cells and 14 macros placed, taps, fill and decap aside; 75,359 from synthesis | runs/signoff_run9.rst |
+| utilization | 53% at the floorplan on the frozen netlist, fixing the outline; the own check's ceiling is 60% routed, the placement density | core as frozen, 54.4% at the floorplan for the current netlist; open: 60.5% routed without taps and fill (own check) | runs/signoff_run9.rst |
+| outline | 1.25:1, wide in x, fixed at freeze; die area 33,600 to 33,826 um2 | die 205.056 x 164.045 um (33,638 um2), 1,068 reserved M7 track periods wide; core 200.718 x 160.650 um | runs/signoff_run9.rst |
+| SLVT share of cells | <= 32% | 19.8% of 91,277 cells (own check) | runs/signoff_run9.rst |
+| scan chains | 12, balanced | 12 of 947 to 948 flops, ordered by clock leaf, flush passes on the routed netlist | runs/signoff_run9.rst |
+| power at virus load | | 108.4 mW at TT (sign-off, macros estimated) | runs/signoff_run9.rst |
+| static IR drop at virus power | <= 2.4% per rail | 1.748% at `g_ctx[0]` (sign-off) | runs/signoff_run9.rst |
+| IR hot spots | cleared | open: 6 on each rail at the west context macros on sign-off's maps, the worst 12.24 mV (own check) | runs/signoff_run9.rst |
+| memory macros | 14 | 14, BIST passes through the TAP on the routed netlist, zero-delay and with SDF at SS and FF | runs/signoff_run9.rst |
 
 The macro timing views are typical only, so every slack above is an estimate, as are the power
 and IR drop figures of the macros.
@@ -113,6 +119,11 @@ that fails on the RTL before the repair (runs/signoff_run8.rst):
 - a lane ran its buffered copy of an instruction line after a fill had rewritten that line;
 - a BIST status capture over the TAP could hold bits of two states.
 
+A fourth was repaired at b2505d4 with two tests that fail before it (runs/signoff_run9.rst): an
+event of another thread in the next-event slot of a lane whose activation then waited for a
+class 1 credit waited with it. The dispatcher now moves such an event, with its registers, to a
+lane that can take an idle thread.
+
 The die was widened at the same time, to 205.056 um, a whole number of the reserved M7 tracks'
 period, so that abutted tiles keep one track grid. Any later change to `rtl/` needs its reason
 from a report or a failing test. The change proposed for the IR hot spots, gating the register
@@ -127,47 +138,52 @@ builds (runs/signoff_run4.rst, runs/signoff_run5.rst, runs/ir_hotspots_build.rst
 verdict under signoff 1.6d, the fifth on the Vt-balanced tree and the sixth with the changed grid
 as well, and so did the seventh, built from synthesis in one clone (runs/signoff_run7.rst). The
 eighth, with the repaired RTL, failed only on the clock-pin slew at TT (runs/signoff_run8.rst).
+The ninth, with the slot move and the sink buffers sized by their load, passed (runs/signoff_run9.rst).
 
 Closed:
 
-- `signoff run signoff/evt_tile.toml` on the eighth build's routed tile passes design, bench,
-  coverage, mutants, size, goals, gatesim (24 of 24), equiv, rtl, structure, crossings (with the
-  TAP's agreement filter on the BIST status), placement, macros, grid, power, IR, corners,
-  parasitics, sdc, constrained, exceptions, routing, DRC, LVS, slack and electrical, and fails
-  clocks on the clock-pin slew at TT alone (Open). Lock passes when run from the project's
-  folder; frozen, antenna, rebuilt, levels and faults do not apply (nothing is frozen, the kit has
-  no antenna rules, no view is listed for rebuilding, no macro is a hardened block and no fault of
-  the project's own is listed), and record compares only in a run without `--record`.
+- `signoff run signoff/evt_tile.toml` on the ninth build's routed tile passes design, bench,
+  coverage, mutants, size, goals, gatesim (24 of 24), equiv, rtl, structure, crossings,
+  placement, macros, grid, power, IR, corners, parasitics, sdc, constrained, exceptions, routing,
+  DRC, LVS, slack, clocks (clock-pin slew 53.2 ps at TT) and electrical: `SIGNOFF PASS evt_tile:
+  27 passed`. Lock passes when run from the project's folder; frozen, antenna, rebuilt, levels
+  and faults do not apply (nothing is frozen, the kit has no antenna rules, no view is listed for
+  rebuilding, no macro is a hardened block and no fault of the project's own is listed), and
+  record compares only in a run without `--record`.
 - On the routed netlist, the own checks for the floorplan and scan rules, the Vt mix, the M7
   reservation, the scan flush through all 12 chains, unknown control outputs after reset, memory
   BIST through the TAP, the abstract against the database, the timing models against flat
   timing, and memory BIST with SDF at SS and FF pass. Each own check was seen to fail on a bad
-  input. The clock tree, IR hot spot and utilization checks fail (Open).
+  input. The clock tree, IR hot spot and utilization checks fail (Open). The floorplan and
+  utilization checks hold the core to the outline frozen from 53% of the frozen netlist, and
+  report the current netlist's figure at the floorplan (54.4%) without a bound.
 - The hand-off views are built by `make views`: LEF abstract with the pin table, SPEF, netlist,
   SDC, SS and FF Liberty written one corner a session, and GDS.
 
-Open (signoff/pending lists the first):
+Open (signoff/pending lists each):
 
-- Clock-pin slew at TT (sign-off's clocks check, row `evt_tile:clocks:slew/*/TT`). 75.8 ps
-  against 60 ps at `u_fetch/buffer_valid[3]`, 35 pins over. That pin's leaf is a BUFx2 sink
-  buffer with 12 loads over 40 x 18 um. Not yet attempted: larger sink buffers by ECO, or sink
-  clusters of bounded spread in the tree stage.
-- Clock tree (`check-clock-tree`, row clock_tree). On the eighth build the latest clk register
-  arrives at 402.7 ps at SS, against a quarter of the period (277.7 ps), and clk reads 26.6 ps of
-  setup and 40.4 ps of hold skew at SS, 33.8 ps of hold skew at FF, and cfg_clk 41.0 ps of setup
-  skew at FF, against the 25 ps budget; its Vt balance stopped at its time limit. The seventh
-  build, before the repairs, had only one skew figure over (26.9 ps). Attempts: three trees up to
-  the third build (runs/clock_tree.rst, runs/clock_tree_levels.rst), a tree balanced on global
-  routes that cut the insertion delay to 299.3 ps but read 44.3 ps extracted
-  (runs/clock_tree_route.rst), three spine trees on M5 and M6, the best 239.8 to 274.8 ps and
-  27.3 ps extracted at a width the kit's tables do not allow (runs/clock_tree_spine.rst), and the
-  Vt balance of the routed tree, which moves no shape (runs/vt_balance.rst, runs/eco_judge.rst).
-  The balance only delays, but for LVT clock gates, so it cannot lower the insertion delay.
-- Utilization at the floorplan (`check-utilization`, row utilization). The repairs added 325 um2
-  of cells, so the kept core starts at 54.0% against the 53% it was derived from at the freeze,
-  outside the check's half point; the routed figure, 59.8%, is under the 60% ceiling.
+- Clock tree (`check-clock-tree`, row clock_tree). On the ninth build the latest clk register
+  arrives at 405.6 ps at SS, against a quarter of the period (277.7 ps), and seven skew figures
+  are over the 25 ps budget: clk 31.8 ps setup and 33.9 ps hold at SS, 29.3 and 31.2 ps at FF,
+  cfg_clk 28.2 and 31.5 ps at SS and 36.8 ps setup at FF. The seventh build, before the repairs,
+  read 386.2 ps with one figure over (26.9 ps), the eighth 402.7 ps with five. Sizing the sink
+  buffers by their load cleared the clock-pin slew but not the skew: the routed tree before the
+  Vt balance was as far off as the eighth's, cfg_clk arrived 46 ps ahead of the clk mean where
+  the tree stage had set it 12 ps ahead on estimates, and the balance stopped at its time limit.
+  Attempts: three trees up to the third build (runs/clock_tree.rst, runs/clock_tree_levels.rst),
+  a tree balanced on global routes that cut the insertion delay to 299.3 ps but read 44.3 ps
+  extracted (runs/clock_tree_route.rst), three spine trees on M5 and M6, the best 239.8 to 274.8
+  ps and 27.3 ps extracted at a width the kit's tables do not allow
+  (runs/clock_tree_spine.rst), the Vt balance of the routed tree, which moves no shape
+  (runs/vt_balance.rst, runs/eco_judge.rst), and the load-sized sink buffers
+  (runs/signoff_run9.rst). The balance only delays, but for LVT clock gates, so it cannot lower
+  the insertion delay.
+- Routed utilization (`check-utilization`, row utilization). Cells and macros fill 60.5% of the
+  frozen core on the ninth build, over the 60% ceiling that placement used (59.8% on the eighth).
+  The slot move added 145 um2 and the sink buffers that drive clock pins are now BUFx4 and BUFx6f.
+  Not yet attempted; the outline stays as frozen and no function is cut for it.
 - IR hot spots (`check-ir-hotspots`, row ir_hotspots). Sign-off's drop maps of the sixth, seventh
-  and eighth builds show 6 on each rail, all at the west context macros, the worst 12.19 mV (1.74%) on the eighth, within the
+  to ninth builds show 6 on each rail, all at the west context macros, the worst 12.24 mV (1.75%) on the ninth, within the
   2.4% drop limit. The M5 straps and M7 landings over the register files that this build added
   cleared one on each rail and lowered the drop by 1.3 mV (runs/ir_hotspots_build.rst). Gating each register file's clocks
   by its enables clears all of them in the estimate and passes the bench, but it is an RTL change
@@ -204,10 +220,12 @@ Known weaknesses:
 - The scan chains mix clock domains and gated branches without lockup latches. Their hold is
   judged by timing and mended with delay cells at the scan inputs (7,079 in this build), and the
   flush simulation checks only connection, order and inversion.
-- Hold at FF is thin: +0.3 ps in sign-off on the eighth build, after its Vt balance took it from
-  +5.5 ps, on macro views that are typical only. The eighth build's routed tile read
-  -1.1 ps at FF and 19 slew misses on one 49-load net, and its ECO round, the first of any build
-  to run to the end, repaired both with 6 buffers (runs/signoff_run8.rst). Earlier rounds had
+- Hold at FF is thin: +4.1 ps in sign-off on the ninth build (+0.3 ps on the eighth), on macro
+  views that are typical only. The eighth build's ECO round was the first of any build to run to
+  the end (runs/signoff_run8.rst). The ninth's ECO round kept a detailed route with 26 router
+  violations, since the stage checks only for unrouted nets, and sign-off's sampled routing and
+  DRC checks passed it; the mend stage (`flow/mend.tcl`) now routes such violations out and fails
+  if any remain, but its failure was not seen on a bad input (runs/signoff_run9.rst). Earlier rounds had
   stopped on DRT-1231, or left the repair's new nets without global route guides and unrouted;
   the second cause is mended in `flow/eco.tcl`, the cause of DRT-1231 on untouched nets is not
   found.
@@ -251,7 +269,7 @@ minutes on 8 threads (flow 1,235 s with function 320 s beside it, early 152 s, p
 `make signoff` builds the tile from the RTL to GDS and the hand-off views (`make views`: LEF
 abstract with the pin table, SPEF, netlist, SDC, SS and FF Liberty, GDS), then runs the sign-off
 command and every own check (`scripts/signoff.sh`). Stages are `make synth floorplan pdn place
-scan tree cts groute fill route eco vt final gds`, each saving its database in `build/flow-out`;
+scan tree cts groute fill route eco vt mend final gds`, each saving its database in `build/flow-out`;
 `groute` repairs setup and hold on global routes before detailed routing. A
 stage reruns when the content of its scripts or settings changes. `ROUTE_END_ITER` bounds the
 detailed router's rounds (default 8, the router's own is 64). The ECO stage repairs the extracted
@@ -263,7 +281,8 @@ from SLVT to LVT or RVT, and LVT clock gates to SLVT where no delay helps, which
 for at most `VT_TIME_LIMIT` seconds (default 2400;
 `flow/vt_balance.sh`, runs/vt_balance.rst); `VT_BALANCE=0` passes the ECO stage's database on
 instead, and `make check-vt-balance-fails` shows the stage's timing of its result stopping on a
-hold miss. `make check-ir-hotspots` reads sign-off's drop maps after the sign-off command and fails
+hold miss. The `mend` stage routes again the nets that cover any router violation left on the
+routed database (`flow/mend.tcl`). `make check-ir-hotspots` reads sign-off's drop maps after the sign-off command and fails
 on any hot spot (doc/power.rst, Hot spots).
 The sign-off command and the own checks run side by side (`SIGNOFF_THREADS`, default 11, and
 `CHECK_THREADS`, default 4). Icarus Verilog is needed for the gate-level checks. On this machine the
@@ -276,7 +295,9 @@ routing (1 h 5 min of it in the router, 33.1 GB at its peak), 5.5 min in the ECO
 the `vt` stage and 43 min in the sign-off command (runs/signoff_run7.rst). The eighth took 1 h 21
 min to the end of detailed routing (34 min in the router) and, from the ECO stage on, 28 min in
 the ECO stage with one round, 41 min in the `vt` stage (at its time limit) and 17 min in the
-sign-off command (runs/signoff_run8.rst). Every later make call on a build must use the build's settings: the own checks
+sign-off command (runs/signoff_run8.rst). The ninth took 2 h 47 min from synthesis to the
+sign-off command (42 min in the router, 35 min in the ECO stage, 44 min in the `vt` stage at its
+limit); its mend stage took 21 min and the sign-off command 25 min (runs/signoff_run9.rst). Every later make call on a build must use the build's settings: the own checks
 depend on the final database, so a check run with another `VT_BALANCE` sends make back through
 the stamps and builds the `vt` stage and everything after it again (runs/signoff_run5.rst).
 The own checks also compare the abstract with the database (`check-abstract`), the timing models
