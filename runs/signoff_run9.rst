@@ -289,5 +289,7 @@ Not done or unchecked
   the utilization ceiling is missed. Neither was attempted again within this build.
 - The mend stage's failure path and the ECO stage's acceptance of a routed round with router
   violations were not exercised on a bad input.
-- No ``--release`` run was made on this build, and a clean-clone ``make ci`` ran at 19a7405 and
-  again after the last flow change (README).
+- No ``--release`` run was made on this build.
+- A clean-clone ``make ci`` with an empty HOME at 19a7405 failed the floorplan step on the
+  floorplan figure (54.4% against 53% +/-1) and its bad-input step on the same rule, which led to
+  the frozen-outline rule. One at 5b619c2 passed all six steps in 20 min 7 s.

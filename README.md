@@ -264,7 +264,9 @@ and the floorplan and scan rules script, with its bad inputs. The function check
 the flow. A clean-clone run at commit e23f18b with an empty HOME passed all six steps in 24
 minutes on 8 threads (flow 1,235 s with function 320 s beside it, early 152 s, placed setup
 -3.8 ps), against the 20-minute aim. One at commit 7a5ed1b passed all six in 20 min 20 s, and one at eee443b, on the repaired RTL, in
-14 min 47 s (flow 677 s, function 187 s beside it, early 89 s, placed setup -6.7 ps).
+14 min 47 s (flow 677 s, function 187 s beside it, early 89 s, placed setup -6.7 ps). One at
+5b619c2, with the slot move, passed all six in 20 min 7 s on 8 threads (flow 1,035 s, function
+253 s beside it, early 121 s, placed setup -29.2 ps).
 
 `make signoff` builds the tile from the RTL to GDS and the hand-off views (`make views`: LEF
 abstract with the pin table, SPEF, netlist, SDC, SS and FF Liberty, GDS), then runs the sign-off
