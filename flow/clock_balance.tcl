@@ -182,10 +182,35 @@ proc sink_spread {clock label nets} {
   utl::info FLW 92 [format "%s register-sink nets of %s, %d: min %.1f, 5%% %.1f, 50%% %.1f, 95%% %.1f, max %.1f ps" \
     $label $clock [llength $values] [tcl::mathfunc::min {*}$values] [latency_quantile $values 0.05] \
     [latency_quantile $values 0.5] [latency_quantile $values 0.95] [tcl::mathfunc::max {*}$values]]
+  set latest [lrange [lsort -real -decreasing -stride 2 -index 1 [concat {*}[lmap {name entry} $nets {list $name [lindex $entry 0]}]]] 0 5]
+  utl::info FLW 96 "$label, latest register-sink nets of $clock: $latest"
   return $values
 }
 
-proc balance_register_sinks {clock quantile tolerance rounds parasitics} {
+proc instance_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+# Legalises the cells whose names are not in before; every other placed cell stays where it is.
+proc legalize_new_cells {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc balance_register_sinks {clock quantile tolerance rounds update} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set nets [register_sink_nets $clock]
@@ -201,6 +226,12 @@ proc balance_register_sinks {clock quantile tolerance rounds parasitics} {
     }
     utl::info FLW 94 "Register-sink balance round $round: [llength $early] nets more than $tolerance ps early."
     if {![llength $early]} break
+    set before [instance_names]
+    # The buffers are inserted on placement parasitics, so that the global router does not take each new net as it
+    # comes; the round's update routes and estimates them together. A whole estimate comes first: after connections
+    # changed through the database, an estimate on global routes left nets marked invalid, and the next insertion
+    # stopped with EST-0104 (inconsistent parasitics state).
+    estimate_parasitics -placement
     foreach entry $early {
       lassign $entry name gap inner iterms
       set cell [expr {$gap > 30 ? "BUFx4_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_SL"}]
@@ -244,7 +275,10 @@ proc balance_register_sinks {clock quantile tolerance rounds parasitics} {
       }
       incr added
     }
-    estimate_parasitics $parasitics
+    # The round's buffers are legalised before they are timed, every other cell locked, so that the next round reads
+    # them where they stay.
+    legalize_new_cells $before
+    eval $update
     set nets [register_sink_nets $clock]
   }
   utl::info FLW 95 "Added $added clock buffers ahead of early $clock register sinks."

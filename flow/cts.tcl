@@ -1,41 +1,32 @@
 set lib_corners {ss ff}
 source flow/common.tcl
 source flow/scan_repair.tcl
+source flow/groute_repair.tcl
 read_db $out/5_tree.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-
-# The platform's signal wire values read the tile about 300 ps too fast against the fitted global-route estimate,
-# which tracks extraction. At 2.5 times the resistance and 1.15 times the capacitance the placement estimate gives the
-# same total negative slack (runs/rc_correlation.rst, section Placement estimate), so most of the repair is done here,
-# where it is cheap, and the groute stage repairs what the global routes add.
-set_wire_rc -signal -resistance [expr {3.23151E-02 * 2.5}] -capacitance [expr {1.73323E-01 * 1.15}]
 free_scan_enable
 
-# REPAIR
-# Setup at SS, then hold at both corners, where FF binds. The margins leave room for routing and for the flat timing
-# of the chip, which reads hold a few picoseconds worse than the block alone.
-# scan_mode is held by case analysis, and repair_design skips a net so held: it is freed for repair_design alone, so
-# that its tree to every clock gate's test enable is repaired on these wire values. Built at placement on the
-# platform's values alone, that tree read 935 ps of slew here and 386 ps extracted, against 320 ps (second make
-# signoff build, runs/signoff_run2.rst).
-estimate_parasitics -placement
-unset_case_analysis [get_ports scan_mode]
-repair_design
-set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_scan_hold 10 8 -placement scan_hold
-repair_timing -hold -hold_margin 15
-detailed_placement
-optimize_mirroring
+# TIMING REPAIR ON A GLOBAL ROUTE
+# The tree stage balanced the tree on a global route, and on placement estimates that tree reads skewed: the
+# instruction cache's clock arrived 56 ps ahead of its registers, and setup at SS read -271.6 ps against -108.1 ps on
+# the route (runs/clock_tree_groute.rst). So setup at SS and hold at both corners are repaired here on a global route
+# of the tile with the groute stage's layers and fitted layer values (flow/groute_repair.tcl), with 10 ps of setup,
+# 15 ps of hold and 10 ps of scan-input hold margin; the groute stage routes the tile again and repairs what its
+# route adds. The electrical repair came at the end of the tree stage, so this session starts without pending
+# parasitics: after changes in the same session, the first repair on global routes can stop with EST-0104.
+source flow/layer_rc.tcl
+source flow/route_layers.tcl
+global_route -congestion_iterations 100
+estimate_parasitics -global_routing
+repair_on_global_routes 10 15 10 scan_hold
 check_placement -verbose
 global_connect
 check_supply_pins
 
 # REPORTS
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_clock_skew -digits 1 > $reports/5_cts_skew.rpt
 report_clock_latency -digits 1 > $reports/5_cts_latency.rpt
 foreach corner $lib_corners {

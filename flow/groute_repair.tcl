@@ -47,7 +47,7 @@ proc cell_masters {} {
 # binds); the changed cells are legalised and their nets routed again. Legalisation and the new routes can take slack
 # back (in the first make signoff build, a hold buffer on a context macro's input left one path at -104.0 ps of
 # setup), so passes repeat, up to three, while setup or hold is negative on the new routes.
-proc repair_on_global_routes {setup_margin hold_margin scan_hold_margin} {
+proc repair_on_global_routes {setup_margin hold_margin scan_hold_margin {prefix groute_scan_hold}} {
   estimate_parasitics -global_routing
   for {set pass 1} {$pass <= 3} {incr pass} {
     set masters [cell_masters]
@@ -59,7 +59,7 @@ proc repair_on_global_routes {setup_margin hold_margin scan_hold_margin} {
     est::set_parasitics_src placement
     rename estimate_parasitics estimate_parasitics_kept
     proc estimate_parasitics {args} {}
-    repair_scan_hold $scan_hold_margin 4 "" groute_scan_hold_${pass}
+    repair_scan_hold $scan_hold_margin 4 "" ${prefix}_${pass}
     rename estimate_parasitics ""
     rename estimate_parasitics_kept estimate_parasitics
     est::set_parasitics_src global_routing
