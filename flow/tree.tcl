@@ -359,6 +359,10 @@ utl::info FLW 55 [format "cfg_clk mean arrival is %.1f ps after the clk mean on 
   [expr {[mean_clock_arrival cfg_clk] - [mean_clock_arrival clk]}]]
 report_clock_skew -digits 1 > $reports/5_tree_skew.rpt
 
+# SCAN ORDER BY CLOCK LEAF
+# The chain list of the scan stage is replaced, so the scan flush reads the order that the netlist holds from here on.
+restitch_by_clock_leaf $reports/scan_chains.tsv
+
 # ELECTRICAL REPAIR
 # The platform's signal wire values read the tile about 300 ps too fast against the fitted global-route estimate,
 # which tracks extraction; at 2.5 times the resistance and 1.15 times the capacitance the placement estimate gives the
@@ -366,7 +370,8 @@ report_clock_skew -digits 1 > $reports/5_tree_skew.rpt
 # scan_mode is held by case analysis, and repair_design skips a net so held: it is freed for repair_design alone, so
 # that its tree to every clock gate's test enable is repaired. Built at placement on the platform's values alone, that
 # tree read 935 ps of slew on these values and 386 ps extracted, against 320 ps (second make signoff build,
-# runs/signoff_run2.rst). The timing repair follows in the cts stage, on a global route.
+# runs/signoff_run2.rst). It follows the scan order, whose walk along the chains stops at a buffer that repair_design
+# puts on a scan net. The timing repair follows in the cts stage, on a global route.
 set_wire_rc -signal -resistance [expr {3.23151E-02 * 2.5}] -capacitance [expr {1.73323E-01 * 1.15}]
 estimate_parasitics -placement
 set before [instance_names]
@@ -375,9 +380,5 @@ repair_design
 set_case_analysis 0 [get_ports scan_mode]
 legalize_new_cells $before
 check_placement -verbose
-
-# SCAN ORDER BY CLOCK LEAF
-# The chain list of the scan stage is replaced, so the scan flush reads the order that the netlist holds from here on.
-restitch_by_clock_leaf $reports/scan_chains.tsv
 
 write_db $out/5_tree.odb
