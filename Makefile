@@ -76,7 +76,7 @@ $(eval $(call stamp,2_floorplan,flow/common.tcl flow/floorplan.tcl flow/scan.tcl
 $(eval $(call stamp,3_pdn,flow/common.tcl flow/grid.tcl $(PDN_TCL),))
 $(eval $(call stamp,4_place,flow/common.tcl flow/place.tcl $(wildcard constraints/*.sdc),$(SDC) $(PLACE_DENSITY)))
 $(eval $(call stamp,4_scan,flow/common.tcl flow/scan_stitch.tcl,))
-$(eval $(call stamp,5_tree,flow/common.tcl flow/scan_repair.tcl flow/clock_balance.tcl flow/layer_rc.tcl flow/route_layers.tcl flow/tree.tcl $(wildcard constraints/*.sdc),$(SDC)))
+$(eval $(call stamp,5_tree,flow/common.tcl flow/scan_repair.tcl flow/clock_balance.tcl flow/groute_repair.tcl flow/layer_rc.tcl flow/route_layers.tcl flow/tree.tcl $(wildcard constraints/*.sdc),$(SDC)))
 $(eval $(call stamp,5_cts,flow/common.tcl flow/scan_repair.tcl flow/groute_repair.tcl flow/layer_rc.tcl flow/route_layers.tcl flow/cts.tcl $(wildcard constraints/*.sdc),$(SDC)))
 $(eval $(call stamp,6_groute,flow/common.tcl flow/scan_repair.tcl flow/groute_repair.tcl flow/layer_rc.tcl flow/route_layers.tcl flow/groute.tcl $(wildcard constraints/*.sdc),$(SDC)))
 $(eval $(call stamp,6_fill,flow/common.tcl flow/scan_repair.tcl flow/layer_rc.tcl flow/fill.tcl $(wildcard constraints/*.sdc),$(SDC)))

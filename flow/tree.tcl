@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/scan_repair.tcl
 source flow/clock_balance.tcl
+source flow/groute_repair.tcl
 read_db $out/4_scan.odb
 read_constraints $::env(SDC)
 source $platform/setRC.tcl
@@ -373,12 +374,12 @@ restitch_by_clock_leaf $reports/scan_chains.tsv
 # runs/signoff_run2.rst). It follows the scan order, whose walk along the chains stops at a buffer that repair_design
 # puts on a scan net. The timing repair follows in the cts stage, on a global route.
 set_wire_rc -signal -resistance [expr {3.23151E-02 * 2.5}] -capacitance [expr {1.73323E-01 * 1.15}]
+# New and resized cells are legalised, every other cell locked (flow/groute_repair.tcl).
 estimate_parasitics -placement
-set before [instance_names]
+set masters [cell_masters]
 unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
-legalize_new_cells $before
-check_placement -verbose
+legalize_changed_cells $masters
 
 write_db $out/5_tree.odb
