@@ -13,17 +13,19 @@ source flow/layer_rc.tcl
 source flow/route_layers.tcl
 
 # GLOBAL ROUTE AND REPAIR
-# The tree stage leaves 10 ps of setup and 15 ps of hold margin on placement parasitics. On global-route parasitics
-# setup misses by about 150 ps, so setup and hold are repaired here (flow/groute_repair.tcl) with 30 ps of setup,
-# 15 ps of hold and 20 ps of scan-input hold margin. On the fitted layer values the estimate still reads clock skew
-# about 13 ps short of extraction, and the last extracted hold misses were 20 ps on scan inputs (runs/rc_correlation.rst,
-# runs/signoff_run.rst). What detailed routing takes after that is repaired on extracted parasitics in the ECO stage.
-# repair_design does not run here: its first pass over 82,185 nets had not ended after 25 minutes.
+# The cts stage repaired setup and hold on a global route of the tile with 10 ps of setup, 15 ps of hold and 10 ps of
+# scan-input hold margin. This stage routes the tile again from scratch, with pin access, and repairs what that route
+# adds (flow/groute_repair.tcl) with 30 ps of setup, 15 ps of hold and 10 ps of scan-input hold margin. The scan-input
+# margin was 20 ps while the tree was balanced on placement estimates, where extraction read clock arrivals 13.8 ps
+# apart from the estimate (deviation) and the extracted hold misses reached 20 ps on scan inputs; against this stage's
+# route the deviation was 4.1 ps (runs/clock_tree_groute.rst), and at 20 ps this stage added 6,225 scan-input delay
+# cells to the 1,137 of the cts stage. What detailed routing takes after that is repaired on extracted parasitics in
+# the ECO stage. repair_design does not run here: its first pass over 82,185 nets had not ended after 25 minutes.
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/6_groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 groute_slack_report $reports/6_groute_before_repair.txt
-repair_on_global_routes 30 15 20
+repair_on_global_routes 30 15 10
 groute_slack_report $reports/6_groute_after_repair.txt
 report_design_area
 write_db $out/6_groute.odb
