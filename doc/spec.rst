@@ -128,30 +128,40 @@ balanced to the ``clk`` mean, and the AXI ports are timed against it.
 Clock tree
 ~~~~~~~~~~
 
-The clock enters on the west edge and drives the tree's root buffer. The tree is built by
-OpenROAD with SLVT buffers (root BUFx16f, branches BUFx4 to BUFx12f), with sinks clustered
-within 40 um and at most 16 to a leaf, and with the clock wires estimated as M5 (19 ohm/um,
-against the platform's 51 ohm/um average). The tree builder treats the roughly 400 clock gates
-from synthesis as sinks of a tree of their own and balances their subtrees against the free
-registers with delay buffers.
+The clock enters on the west edge. The tree is built by OpenROAD with SLVT buffers (root
+BUFx16f, branches BUFx4 to BUFx12f), with sinks clustered within 40 um and at most 16 to a leaf,
+and with the clock wires estimated as M5 (19 ohm/um, against the platform's 51 ohm/um average).
+The tree builder treats the roughly 400 clock gates from synthesis as sinks of a tree of their
+own and balances their subtrees against the free registers with delay buffers.
 
-Three steps follow the tree builder in the tree stage of the flow, which has the SS libraries
+These steps follow the tree builder in the tree stage of the flow, which has the SS libraries
 alone loaded, because with two corners in one session the generated clock's latency mixes them:
 
+- A BUFx16f beside the ``clk`` port drives the tree's first buffers, so that the port's
+  driving cell sees one input and a short wire.
 - Each SRAM clock pin loads 25 fF, as much as a whole leaf cluster. The SRAM pins are taken off
-  the clock before the tree is built. Afterwards each SRAM gets a leaf buffer of its own,
-  driven from the net above the register leaf nearest its clock pins, so it is clocked at the
-  depth of the registers around it.
+  the clock before the tree is built. Afterwards each SRAM gets a clock buffer of its own at its
+  pins, driven from the net above the register leaf nearest them.
 - The balancer puts a chain of about 20 delay buffers ahead of the divider's clock gate, which
   would clock every ``cfg_clk`` register about 450 ps after the ``clk`` registers. The chain is
-  removed. The gate then takes its clock from one buffer level higher at a time while that
-  brings the ``cfg_clk`` mean arrival nearer the ``clk`` mean at SS.
-- The SDC is read again with the tree built, so the port budgets count from the mean arrival.
+  removed, and the SDC is read again with the tree built, so the port budgets count from the
+  mean arrival.
+- The tile is routed globally with the groute stage's layers and the layer values fitted to
+  extraction, and the rest of the balance is made on that route, which predicts the extracted
+  clock arrivals far better than placement estimates do (runs/clock_tree_groute.rst). After
+  each change the tile is routed again. An SRAM buffer later than the 95th percentile of the
+  register-sink nets moves one buffer level up, behind an isolation buffer beside that level's
+  driver. Early register-sink nets then get delay buffers up to that percentile. Last, the
+  divider's gate takes its clock from one buffer level higher at a time while ``cfg_clk`` is
+  later than the ``clk`` mean, and BUFx2 delay buffers go ahead of its clock pin while each
+  brings the two means closer.
+- repair_design mends slew and capacitance on placement estimates.
 
-The next stage repairs timing with SS and FF loaded together.
+The cts stage repairs setup and hold with SS and FF loaded together, on a global route of the
+tile, and the groute stage routes the tile again and repairs what its route adds.
 
-The balance holds only on the estimates that it was made on, and routing moves branches against
-them. So after the ECO stage the tree can be balanced once more on the extraction of the routed
+The balance holds only on the route that it was made on, and detailed routing moves branches
+against it. So after the ECO stage the tree can be balanced once more on the extraction of the routed
 tile, by threshold voltage alone (``flow/vt_balance.tcl``, the ``vt`` stage; ``VT_BALANCE=0``
 leaves it out). A tree cell (buffer or clock gate) whose
 registers are early against their partners on a register path changes from SLVT to LVT, or to
