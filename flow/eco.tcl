@@ -207,7 +207,9 @@ proc repair_round {round} {
   global_route -end_incremental
 
   # The router can stop with DRT-1231 on a pin without an access point, on a net that the round did not touch. The
-  # net's wires are taken out and the route is run again, at most three times.
+  # net's wires are taken out and the route is run again, at most four times. On the tenth make signoff build every
+  # such pin was a scan flop's SE pin, a new one at each of three attempts, so when one is named the wires of every net
+  # that reaches an SE pin are taken out at once.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
@@ -221,9 +223,10 @@ proc repair_round {round} {
     set log [utl::teeStringEnd]
     if {!$failed} break
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt == 3 || ![llength $pins]} {
+    if {$attempt == 4 || ![llength $pins]} {
       error $message
     }
+    set scan_enable 0
     foreach {line pin} $pins {
       set iterm [$::block findITerm $pin]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -234,6 +237,24 @@ proc repair_round {round} {
         odb::dbWire_destroy $wire
       }
       utl::info FLW 89 "ECO round $round: no access point on $pin, wires of [[$iterm getNet] getName] taken out."
+      if {[[$iterm getMTerm] getName] eq "SE"} {
+        set scan_enable 1
+      }
+    }
+    if {$scan_enable} {
+      set nets {}
+      foreach inst [$::block getInsts] {
+        set se [$inst findITerm SE]
+        if {$se eq "NULL" || [$se getNet] eq "NULL"} continue
+        dict set nets [[$se getNet] getName] [$se getNet]
+      }
+      dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      utl::info FLW 91 "ECO round $round: wires of [dict size $nets] nets that reach SE pins taken out."
     }
   }
   if {![design_is_routed]} {
