@@ -81,7 +81,7 @@ $(eval $(call stamp,5_cts,flow/common.tcl flow/scan_repair.tcl flow/groute_repai
 $(eval $(call stamp,6_groute,flow/common.tcl flow/scan_repair.tcl flow/groute_repair.tcl flow/layer_rc.tcl flow/route_layers.tcl flow/groute.tcl $(wildcard constraints/*.sdc),$(SDC)))
 $(eval $(call stamp,6_fill,flow/common.tcl flow/scan_repair.tcl flow/layer_rc.tcl flow/fill.tcl $(wildcard constraints/*.sdc),$(SDC)))
 $(eval $(call stamp,6_route,flow/common.tcl flow/route.tcl,$(ROUTE_THREADS) $(ROUTE_END_ITER)))
-$(eval $(call stamp,6_eco,flow/common.tcl flow/scan_repair.tcl flow/groute_repair.tcl flow/extract.tcl flow/eco.tcl flow/eco_judge.tcl $(wildcard constraints/*.sdc),$(SDC) $(ROUTE_THREADS) $(ROUTE_END_ITER) $(ECO_REPAIR) $(ECO_ROUNDS)))
+$(eval $(call stamp,6_eco,flow/common.tcl flow/scan_repair.tcl flow/groute_repair.tcl flow/clock_balance.tcl flow/extract.tcl flow/eco.tcl flow/eco_judge.tcl $(wildcard constraints/*.sdc),$(SDC) $(ROUTE_THREADS) $(ROUTE_END_ITER) $(ECO_REPAIR) $(ECO_ROUNDS)))
 $(eval $(call stamp,6_vt,flow/common.tcl flow/extract.tcl flow/vt_balance.tcl flow/vt_balance.sh $(wildcard constraints/*.sdc),$(SDC) $(VT_TIME_LIMIT) $(VT_BALANCE)))
 $(eval $(call stamp,6_mend,flow/common.tcl flow/mend.tcl,$(ROUTE_THREADS) $(ROUTE_END_ITER)))
 $(eval $(call stamp,6_final,flow/common.tcl flow/final.tcl,))

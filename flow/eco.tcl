@@ -6,6 +6,7 @@ set lib_corners {ss ff}
 source flow/common.tcl
 source flow/scan_repair.tcl
 source flow/groute_repair.tcl
+source flow/clock_balance.tcl
 read_db $out/6_route.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -151,6 +152,50 @@ proc net_signatures {} {
 # kit has no antenna rules, so antennas are only counted.
 # scan_mode is held by case analysis, so repair would skip its net to every clock gate's test enable: it is freed for
 # repair_design alone. New and changed nets are estimated from placement until the next extraction.
+# EARLY CLOCK PINS
+# The tree is balanced by the latest clock pin of each net. A register near the driver of a net whose other pins lie
+# tens of microns away arrives early by the net's own wire delay: on the tenth make signoff build u_ingress/rsp_kind[0],
+# 2 um from its driver and 30 um from the nine other registers on that net, arrived 13.8 ps (derated) before its net's
+# median and 27 to 31 ps before registers that it exchanges data with, which made all three skew figures over 25 ps in
+# the own clock tree check. On the
+# extraction, a register clock pin more than gap ps (derated, SS) ahead of the median of its net's clock pins gets a
+# BUFx2 of its own in front of it. A BUFx2 with one clock pin adds about 15 ps at SS, so with a gap of 10 ps the pin
+# ends at most about 5 ps behind the median.
+proc delay_early_clock_pins {clock gap round} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set early {}
+  dict for {name entry} [register_sink_nets $clock] {
+    set times {}
+    foreach iterm [lindex $entry 2] {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set time [leaf_pin_latency $pin $clock]
+      if {$time ne ""} {
+        lappend times [list $iterm $pin $time]
+      }
+    }
+    if {[llength $times] < 2} continue
+    set median [latency_quantile [lmap entry $times {lindex $entry 2}] 0.5]
+    foreach entry $times {
+      lassign $entry iterm pin time
+      if {$median - $time > $gap} {
+        lappend early [list $iterm $pin [expr {$median - $time}]]
+      }
+    }
+  }
+  set index 0
+  foreach entry $early {
+    lassign $entry iterm pin ahead
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin -buffer_name eco${round}_clkpin_$index \
+      -net_name eco${round}_clkpinnet_$index -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    [$iterm getNet] setSigType CLOCK
+    utl::info FLW 102 [format "ECO round %d: %s was %.1f ps ahead of its net's median, a BUFx2 now clocks it." \
+      $round [get_full_name $pin] $ahead]
+    incr index
+  }
+  utl::info FLW 103 "ECO round $round: $index early clock pins delayed."
+}
+
 proc repair_round {round} {
   set signatures [net_signatures]
   set masters [cell_masters]
@@ -167,6 +212,7 @@ proc repair_round {round} {
   global_route -start_incremental
   rename design_is_routed design_is_routed_kept
   proc design_is_routed {args} {return 0}
+  delay_early_clock_pins clk 10 $round
   repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -skip_gate_cloning
   rename estimate_parasitics estimate_parasitics_kept
   proc estimate_parasitics {args} {}
