@@ -219,7 +219,14 @@ proc repair_round {round} {
   repair_scan_hold $::scan_hold_margin 4 "" eco${round}_scan_hold
   rename estimate_parasitics ""
   rename estimate_parasitics_kept estimate_parasitics
+  # In shift mode the cfg registers are clocked by clk, and their AXI inputs count from the clk mean rather than the
+  # cfg_clk mean. This session times the functional mode alone, and on the tenth make signoff build, whose cfg_clk
+  # mean stands 1.7 ps from the clk mean, sign-off read hold in shift at FF -7.5 ps from axi_awvalid to
+  # u_cfg/aw_full and -2.9 ps from axi_wvalid to u_cfg/w_full. So the hold repair sees cfg_clk with 15 ps more hold
+  # uncertainty than the SDC's 8 ps.
+  set_clock_uncertainty -hold 23 [get_clocks cfg_clk]
   repair_timing -hold -hold_margin $::hold_margin
+  set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
   unset_case_analysis [get_ports scan_mode]
   repair_design
   set_case_analysis 0 [get_ports scan_mode]
