@@ -76,10 +76,15 @@ def main():
     overflow, overflow_line = grt_overflow(logs / "6_groute.log")
     rounds = drt_rounds(logs / "6_route.log")
 
+    # From the tenth build on, the cts stage repairs on a global route (its log then has FLW-0090 lines).
+    cts_log = logs / "5_cts.log"
+    cts_on_routes = cts_log.exists() and "FLW-0090" in cts_log.read_text(errors="replace")
+    cts_label = "cts (global-route parasitics)" if cts_on_routes else "cts (placement parasitics)"
+
     rows = [
         ("place (SS, placement parasitics)", fmt(place["setup_ps"]), fmt(place["setup_tns_ps"]),
          f"{fmt(place['hold_ps'])} (SS)", "", "", design_area(logs / "4_place.log")),
-        ("cts (placement parasitics)", fmt(cts["setup_ss_ps"]), fmt(cts["setup_tns_ps"]), fmt(cts["hold_ff_ps"]), "", "",
+        (cts_label, fmt(cts["setup_ss_ps"]), fmt(cts["setup_tns_ps"]), fmt(cts["hold_ff_ps"]), "", "",
          design_area(logs / "5_cts.log")),
         ("groute before repair (global-route parasitics)", fmt(before_repair["setup_ss_ps"]),
          fmt(before_repair["setup_tns_ps"]), fmt(before_repair["hold_ff_ps"]), "", "", ""),
