@@ -135,3 +135,21 @@ launches into it), against -108.1 ps on its own trial route (a clock gate's enab
 estimates: it routes the tile globally and runs the groute stage's repair
 (``repair_on_global_routes``) with 10 ps of setup, 15 ps of hold and 10 ps of scan-input hold
 margin; the groute stage then routes from scratch and repairs what its route adds, as before.
+
+In the tenth build
+------------------
+
+The tenth ``make signoff`` build (runs/signoff_run10.rst) carries this tree stage and cts stage.
+On its first extraction, before the ECO stage and the Vt balance, the own clock tree check read
+clk registers 347.2 to 380.2 ps at SS (5th percentile to max; the ninth build 346.5 to 405.6),
+cfg_clk 1.7 ps after the clk mean (46.3 ps ahead on the ninth), and 14 and 36 pin pairs above
+25 ps (2,435 and 2,238 on the ninth).
+
+What is left are single registers that sit near the driver of a leaf whose other pins lie far
+away, so that they arrive early within their own net, which the balance times by its latest
+pin. A trial pass in the tree stage that gives a pin more than 15 ps ahead of the target a
+buffer of its own (``runs/clock_tree_groute/early_pins.patch``, ``git apply`` at f4cac48) found
+one such pin on the trial route (ninth build's ``4_scan.odb``, 3 threads, stopped after the tree
+stage), while the worst one of the tenth build, ``u_ingress/rsp_kind[0]``, was early only on the
+groute stage's new route. The ECO stage therefore gives such a pin its buffer on the extraction
+(``delay_early_clock_pins`` in ``flow/eco.tcl``).
