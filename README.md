@@ -62,6 +62,18 @@ fail on it: the clock tree, the routed utilization ceiling (60.5% against 60%) a
 spots. All three stand in `signoff/pending`, so the design is not signed off. No `--release`
 run was made on it.
 
+The tenth build balances the clock tree on a global route of the tile and repairs timing after
+the tree on a global route (runs/clock_tree_groute.rst, runs/signoff_run10.rst). In its first
+pass the latest clk register arrives at 380.1 ps at SS (405.6 on the ninth), cfg_clk at the clk
+mean, three skew figures are over 25 ps (seven on the ninth), all on one register, and the
+routed utilization is 59.0% (60.5%). Its ECO round stopped on a pin without access point and the
+stage kept the unrepaired database, so the sign-off run ended `SIGNOFF FAIL evt_tile: 25 passed;
+failed: slack, electrical` (18 slew misses, and -7.5 ps of hold in shift mode on an AXI input).
+The ECO stage was changed for all three misses after that pass (aba67dd, 5fab83d, 487cf3f); no
+build that carries those changes has ended its sign-off run. The misses stand in
+`signoff/pending`, so the command gives SIGNOFF OPEN on that build, and the design is not signed
+off.
+
 ## Targets and results
 
 Figures come from the ninth `make signoff` build and its sign-off run (runs/signoff_run9.rst):
@@ -80,21 +92,21 @@ run come from it. Run records are in `runs/`.
 | slew and capacitance | within Liberty and SDC | 0 misses in every mode and corner (sign-off) | runs/signoff_run9.rst |
 | clock-pin slew at TT | <= 60 ps | 53.2 ps (sign-off) | runs/signoff_run9.rst |
 | port registers of clk, spread | <= 55.6 ps | 38.8 ps at SS (sign-off) | runs/signoff_run9.rst |
-| clock skew on register paths | 25 ps (budget) | open: clk 31.8 ps setup, 33.9 ps hold at SS, 29.3 / 31.2 ps at FF; cfg_clk 28.2 / 31.5 ps at SS, 36.8 / 16.2 ps at FF (own check, extracted) | runs/signoff_run9.rst |
-| clock insertion delay | well under a quarter of the period (277.7 ps) | open: clk registers to 405.6 ps, cfg_clk to 376.9 ps at SS; 264.6 ps at FF (own check) | runs/signoff_run9.rst |
+| clock skew on register paths | 25 ps (budget) | open: clk 27.9 ps setup, 27.0 ps hold at SS, 20.6 / 31.3 ps at FF, one pin pair each; cfg_clk 8.8 / 11.0 ps at SS, 9.1 / 7.2 ps at FF (own check, extracted, tenth build's first pass) | runs/signoff_run10.rst |
+| clock insertion delay | well under a quarter of the period (277.7 ps) | open: clk registers to 380.1 ps, cfg_clk to 362.1 ps at SS; 256.0 ps at FF (own check, tenth build's first pass) | runs/signoff_run10.rst |
 | placed setup slack at SS | >= -55 ps (trial gate) | -29.2 ps | runs/signoff_run9.rst |
 | instructions per cycle per lane | >= 0.9411 | 0.9412 (FIGURE ipc 1.8824, FIGURE lanes 2) | testbench `+test=throughput` |
 | virus instructions per cycle per lane | >= 0.94 | 0.9583 | sign-off, runs/signoff_run9.rst |
 | queue head to first issue | <= 6 cycles | 6 at worst, when a fill or the other lane's fetch takes the cache in the grant cycle; 5 otherwise, for a fresh thread, the lane's last thread and a thread whose row is read from the context store alike | testbench `+test=latency` |
 | coverage, lines and branches | >= 90% | 99.8% and 99.8% (sign-off) | runs/signoff_run9.rst |
 | placed instances | about 71,500 synthesized and 82,000 placed at two lanes (corrected planned size, see below) | 91,277 standard cells and 14 macros placed, taps, fill and decap aside; 75,359 from synthesis | runs/signoff_run9.rst |
-| utilization | 53% at the floorplan on the frozen netlist, fixing the outline; the own check's ceiling is 60% routed, the placement density | core as frozen, 54.4% at the floorplan for the current netlist; open: 60.5% routed without taps and fill (own check) | runs/signoff_run9.rst |
+| utilization | 53% at the floorplan on the frozen netlist, fixing the outline; the own check's ceiling is 60% routed, the placement density | core as frozen, 54.4% at the floorplan for the current netlist; 59.0% routed without taps and fill on the tenth build's first pass (60.5% on the ninth) (own check) | runs/signoff_run10.rst |
 | outline | 1.25:1, wide in x, fixed at freeze; die area 33,600 to 33,826 um2 | die 205.056 x 164.045 um (33,638 um2), 1,068 reserved M7 track periods wide; core 200.718 x 160.650 um | runs/signoff_run9.rst |
 | SLVT share of cells | <= 32% | 19.8% of 91,277 cells (own check) | runs/signoff_run9.rst |
 | scan chains | 12, balanced | 12 of 947 to 948 flops, ordered by clock leaf, flush passes on the routed netlist | runs/signoff_run9.rst |
 | power at virus load | | 108.4 mW at TT (sign-off, macros estimated) | runs/signoff_run9.rst |
 | static IR drop at virus power | <= 2.4% per rail | 1.748% at `g_ctx[0]` (sign-off) | runs/signoff_run9.rst |
-| IR hot spots | cleared | open: 6 on each rail at the west context macros on sign-off's maps, the worst 12.24 mV (own check) | runs/signoff_run9.rst |
+| IR hot spots | cleared | open: 5 on each rail at the west context macros on sign-off's maps, the worst 12.22 mV (own check, tenth build's first pass) | runs/signoff_run10.rst |
 | memory macros | 14 | 14, BIST passes through the TAP on the routed netlist, zero-delay and with SDF at SS and FF | runs/signoff_run9.rst |
 
 The macro timing views are typical only, so every slack above is an estimate, as are the power
@@ -154,7 +166,9 @@ Closed:
   reservation, the scan flush through all 12 chains, unknown control outputs after reset, memory
   BIST through the TAP, the abstract against the database, the timing models against flat
   timing, and memory BIST with SDF at SS and FF pass. Each own check was seen to fail on a bad
-  input. The clock tree, IR hot spot and utilization checks fail (Open). The floorplan and
+  input. The clock tree, IR hot spot and utilization checks fail (Open); on the tenth build's
+  first pass the utilization check passes (59.0% routed) and the clock tree and IR hot spot
+  checks fail. The floorplan and
   utilization checks hold the core to the outline frozen from 53% of the frozen netlist, and
   report the current netlist's figure at the floorplan (54.4%) without a bound.
 - The hand-off views are built by `make views`: LEF abstract with the pin table, SPEF, netlist,
@@ -162,29 +176,29 @@ Closed:
 
 Open (signoff/pending lists each):
 
-- Clock tree (`check-clock-tree`, row clock_tree). On the ninth build the latest clk register
-  arrives at 405.6 ps at SS, against a quarter of the period (277.7 ps), and seven skew figures
-  are over the 25 ps budget: clk 31.8 ps setup and 33.9 ps hold at SS, 29.3 and 31.2 ps at FF,
-  cfg_clk 28.2 and 31.5 ps at SS and 36.8 ps setup at FF. The seventh build, before the repairs,
-  read 386.2 ps with one figure over (26.9 ps), the eighth 402.7 ps with five. Sizing the sink
-  buffers by their load cleared the clock-pin slew but not the skew: the routed tree before the
-  Vt balance was as far off as the eighth's, cfg_clk arrived 46 ps ahead of the clk mean where
-  the tree stage had set it 12 ps ahead on estimates, and the balance stopped at its time limit.
-  Attempts: three trees up to the third build (runs/clock_tree.rst, runs/clock_tree_levels.rst),
-  a tree balanced on global routes that cut the insertion delay to 299.3 ps but read 44.3 ps
-  extracted (runs/clock_tree_route.rst), three spine trees on M5 and M6, the best 239.8 to 274.8
-  ps and 27.3 ps extracted at a width the kit's tables do not allow
-  (runs/clock_tree_spine.rst), the Vt balance of the routed tree, which moves no shape
-  (runs/vt_balance.rst, runs/eco_judge.rst), and the load-sized sink buffers
-  (runs/signoff_run9.rst). The balance only delays, but for LVT clock gates, so it cannot lower
-  the insertion delay.
-- Routed utilization (`check-utilization`, row utilization). Cells and macros fill 60.5% of the
-  frozen core on the ninth build, over the 60% ceiling that placement used (59.8% on the eighth).
-  The slot move added 145 um2 and the sink buffers that drive clock pins are now BUFx4 and BUFx6f.
-  Not yet attempted; the outline stays as frozen and no function is cut for it.
+- Clock tree (`check-clock-tree`, row clock_tree). On the tenth build's first pass the latest
+  clk register arrives at 380.1 ps at SS, against a quarter of the period (277.7 ps), and three
+  skew figures are over the 25 ps budget: clk 27.9 ps setup and 27.0 ps hold at SS and 31.3 ps
+  hold at FF, each on one pin pair with `u_ingress/rsp_kind[0]`, which arrives early within its
+  own leaf net. The ninth build read 405.6 ps with seven figures over, the seventh 386.2 ps with
+  one. The tree is now balanced on a global route, which predicts the extracted arrivals to a
+  deviation of 4.1 ps against 13.8 ps for placement estimates (runs/clock_tree_groute.rst). The
+  ECO stage's rule for a clock pin early within its net (5fab83d) is not yet in a finished
+  build. Earlier attempts: runs/clock_tree.rst, runs/clock_tree_levels.rst,
+  runs/clock_tree_route.rst, runs/clock_tree_spine.rst, runs/vt_balance.rst and
+  runs/signoff_run9.rst. The balance only delays, and six BUFx16f at the root of the register
+  tree match the free registers to the branches behind the clock gates, so it cannot lower the
+  insertion delay.
+- Slack and electrical (rows slack and electrical). On the tenth build's first pass the ECO
+  round's detailed route stopped with DRT-1231 on scan flops' SE pins and the stage kept the
+  unrepaired database: 18 slew misses at FF, and hold in shift mode at FF -7.5 ps from
+  `axi_awvalid` and -2.9 ps from `axi_wvalid` to their cfg registers, which in shift mode count
+  from the clk mean. The ECO stage now takes out every SE net's wires at the first such stop
+  (aba67dd) and repairs hold with 15 ps more hold uncertainty on cfg_clk (487cf3f); no build
+  that carries those changes has ended its sign-off run.
 - IR hot spots (`check-ir-hotspots`, row ir_hotspots). Sign-off's drop maps of the sixth, seventh
   to ninth builds show 6 on each rail, all at the west context macros, the worst 12.24 mV (1.75%) on the ninth, within the
-  2.4% drop limit. The M5 straps and M7 landings over the register files that this build added
+  2.4% drop limit; the tenth build's first pass shows 5 on each rail, the worst 12.22 mV. The M5 straps and M7 landings over the register files that this build added
   cleared one on each rail and lowered the drop by 1.3 mV (runs/ir_hotspots_build.rst). Gating each register file's clocks
   by its enables clears all of them in the estimate and passes the bench, but it is an RTL change
   that no build has, and it lowers power only at the testbench's activity, not at the
@@ -272,7 +286,8 @@ minutes on 8 threads (flow 1,235 s with function 320 s beside it, early 152 s, p
 abstract with the pin table, SPEF, netlist, SDC, SS and FF Liberty, GDS), then runs the sign-off
 command and every own check (`scripts/signoff.sh`). Stages are `make synth floorplan pdn place
 scan tree cts groute fill route eco vt mend final gds`, each saving its database in `build/flow-out`;
-`groute` repairs setup and hold on global routes before detailed routing. A
+`tree` balances the clock tree on a global route of the tile (runs/clock_tree_groute.rst), and
+`cts` and `groute` repair setup and hold on global routes before detailed routing. A
 stage reruns when the content of its scripts or settings changes. `ROUTE_END_ITER` bounds the
 detailed router's rounds (default 8, the router's own is 64). The ECO stage repairs the extracted
 tile in at most `ECO_ROUNDS` rounds (default 3), and judges whether a round is needed and whether
