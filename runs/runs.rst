@@ -390,3 +390,13 @@ and the DRC count is the router's own.
      - 0
      - 12,203 + 7,303
      - signoff_run9.rst
+   * - tenth ``make signoff``, tree balanced on a global route, first pass
+     - 650417a (synthesis to scan at 6017854, tree at 5120a4f)
+     - GDS, views, full sign-off run (SIGNOFF FAIL: slack, electrical, after an ECO round stopped on DRT-1231), own checks (clock tree and hot spots fail, utilization passes)
+     - +46.5 (extracted)
+     - 0.0
+     - -7.5 (FF, shift), 18 slew misses
+     - 0
+     - 0
+     - 11,733 (sign-off's count) + 7,303
+     - signoff_run10.rst
