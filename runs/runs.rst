@@ -398,5 +398,5 @@ and the DRC count is the router's own.
      - -7.5 (FF, shift), 18 slew misses
      - 0
      - 0
-     - 11,733 (sign-off's count) + 7,303
+     - 11,733 + 7,303
      - signoff_run10.rst

@@ -138,12 +138,12 @@ balance then ran in 9 minutes, well inside its limit:
   these inputs count from the clk mean; with cfg_clk now at the clk mean (it was 46 ps ahead on
   the ninth build) the path lost that lead. The ECO stage times the functional mode alone, where
   the inputs count from the cfg_clk mean.
-- Setup +46.5 ps at SS; 107.8 mW; cell area 11,733 um2 in sign-off's count; 638,505 um of wire;
+- Setup +46.5 ps at SS; 107.8 mW; 11,733 um2 of standard cells; 638,505 um of wire;
   coverage, mutants (survivors 0 and 100, as before), equivalence, crossings, DRC, LVS, routing,
   clocks (clock-pin slew at TT) and IR passed.
 
-Own checks: floorplan (54.4% at the floorplan), utilization (59.0% routed without taps and fill,
-against 60.5% on the ninth build), Vt mix (20.7% SLVT), M7, scan flush (12 chains of 947 to
+Own checks: floorplan (54.4% at the floorplan), utilization (59.0% routed without taps and fill:
+11,733 um2 of 84,044 cells and 7,303 um2 of macros, against 60.5% on the ninth build), Vt mix (20.7% SLVT), M7, scan flush (12 chains of 947 to
 948), reset X, memory BIST, abstract, boundary and BIST with SDF at SS and FF passed. IR hot
 spots failed as before (5 on each rail, the worst 12.22 mV, 1.746%). The clock tree check:
 
