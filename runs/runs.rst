@@ -400,3 +400,13 @@ and the DRC count is the router's own.
      - 0
      - 11,733 + 7,303
      - signoff_run10.rst
+   * - tenth build, second pass from the ECO stage
+     - 487cf3f
+     - eco (one round, early clock pin, SE nets routed again), vt, mend, GDS, views, full sign-off run (SIGNOFF PASS), own checks (clock tree insertion delay and hot spots fail)
+     - +44.0 (extracted)
+     - 0.0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 11,744 + 7,303
+     - signoff_run10.rst

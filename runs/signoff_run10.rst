@@ -176,3 +176,126 @@ clone from the ECO stage on:
   rule picked ``u_ingress/rsp_kind[0]`` alone (13.8 ps ahead).
 - 487cf3f: the round's hold repair sees cfg_clk with 15 ps more hold uncertainty, for the shift
   mode's AXI inputs.
+
+Second pass: from the ECO stage at 487cf3f
+------------------------------------------
+
+``make signoff`` in the same clone at 487cf3f reran the ECO stage and everything after it (the
+other stages' inputs were unchanged). The ECO stage took 48 min:
+
+.. code-block:: text
+
+   [INFO FLW-0081] ECO round 1: setup 47.1 ps, hold 2.0 ps, 18 slew or capacitance, 0 antenna violations.
+   [INFO FLW-0102] ECO round 1: u_ingress/rsp_kind[0]$_DFF_P_/CLK was 13.8 ps ahead of its net's median, a BUFx2 now clocks it.
+   [INFO FLW-0103] ECO round 1: 1 early clock pins delayed.
+   [INFO RSZ-0038] Inserted 4 buffers in 3 nets.
+   [INFO FLW-0082] ECO round 1: wires taken out of 200 new or changed nets.
+   [INFO FLW-0089] ECO round 1: no access point on u_ingress/buf_data\[788\]$_DFF_P_/SE, wires of net7992 taken out.
+   [INFO FLW-0089] ECO round 1: no access point on u_egress/send_hi\[45\]$_DFF_P_/SE, wires of net7972 taken out.
+   [INFO FLW-0091] ECO round 1: wires of 206 nets that reach SE pins taken out.
+   [INFO DRT-0199]   Number of violations = 6936.
+   [INFO DRT-0199]   Number of violations = 810.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0087] ECO stage keeps round 1.
+
+The round's extraction read setup +47.0 ps at SS, hold +5.2 ps at FF and no slew or capacitance
+miss. The Vt balance took 6 min and left no pair above its bound:
+
+.. code-block:: text
+
+   Before, SS: 34708 pairs, worst skew 37.1 ps (35.3 nominal), 168 above 23.1 ps; latencies 125.8 to 399.2 ps
+   Before, FF: 34708 pairs, worst skew 29.5 ps (28.1 nominal), 8 above 23.1 ps; latencies 79.0 to 270.9 ps
+   Balance: 58 trials, 48 steps kept (46 strict, 2 relaxed) on 35 cells, 0 pairs left above the bound
+   After, SS: 34708 pairs, worst skew 22.9 ps (21.8 nominal), 0 above 23.1 ps; latencies 125.8 to 399.1 ps
+   After, FF: 34708 pairs, worst skew 22.5 ps (21.5 nominal), 0 above 23.1 ps; latencies 79.0 to 270.9 ps
+
+The mend stage found no router violation. The own clock tree check on the hand-off SPEF:
+
+.. code-block:: text
+
+   clk      registers 11263   343.6   348.9   358.0   367.7   380.1      (SS, derates off)
+   cfg_clk  registers   126   355.4   355.6   359.1   361.9   362.0
+   clk      setup  skew   21.8 ps, 0 of 29270 pin pairs above 25 ps
+   clk      hold   skew   21.7 ps, 0 of 29270 pin pairs above 25 ps
+   cfg_clk  setup  skew    8.8 ps;  cfg_clk hold skew 11.1 ps
+   clk      registers 11263   229.9   236.2   242.3   249.6   258.0      (FF)
+   clk      setup  skew   19.7 ps;  clk hold skew 20.6 ps, 0 of 29305 pin pairs above 25 ps
+   cfg_clk  setup  skew    9.0 ps;  cfg_clk hold skew 7.2 ps
+
+Every skew figure is within the 25 ps budget and the latest clk register arrives at 380.1 ps at
+SS. The check still fails on its insertion delay rule, a quarter of the clk period (277.7 ps), at
+SS for both clocks, as on every build.
+
+``scripts/signoff.sh`` on the second pass ended:
+
+.. code-block:: text
+
+   sign-off: SIGNOFF PASS evt_tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   12 passed, 2 failed
+
+Lock is not applicable in a clone outside the project's folder, and record only writes in a
+``--record`` run (``runs/signoff.csv`` is this run's). The command took 26 min on 11 threads. Its
+figures: setup +44.0 ps at SS (func and bist), +838.2 ps in shift; hold +5.2 ps at FF in every
+mode (shift: ``axi_bready`` to ``u_cfg/b_valid``); clock-pin slew at TT 42.1 ps; clk port
+registers spread 11.1 ps at TT; 107.8 mW at TT for the virus workload (macros 89.5, clock 7.6,
+leakage 2.2 mW); static drop 1.746% (12.22 mV); 84,146 placed cells, 75,359 from synthesis;
+638,566 um of wire; coverage 99.8% of lines and branches; 29 of 30 mutants caught over all
+modules and 19 of 20 in control logic, the survivors 0 and 100 as in round 8 (runs/mutants.rst).
+
+Own checks: floorplan, utilization (59.1% routed without taps and fill: 11,744 um2 of 84,146
+cells and 7,303 um2 of macros), Vt mix (20.7% SLVT), M7 reservation, scan flush (12 chains of 947
+to 948 flops), reset X, memory BIST through the TAP, abstract, boundary timing and memory BIST
+with SDF at SS and FF passed. The clock tree check failed on its insertion delay rule alone
+(above), and the IR hot spot check as before (5 hot spots on each rail, the worst 12.22 mV on VDD
+and 12.13 mV on VSS at ``g_ctx[0]``). Both stand in ``signoff/pending``.
+
+The routed layout of this build is ``runs/layout_route.png`` (M3 to M7, drawn from its GDS by
+``scripts/gds_png.py``) and its drop maps ``runs/ir_hotspots/build10_vdd.png`` and
+``build10_vss.png`` (drawn by ``make check-ir-hotspots``).
+
+.. list-table:: Ninth and tenth builds
+   :header-rows: 1
+
+   * - figure
+     - ninth
+     - tenth
+   * - sign-off verdict
+     - PASS, 27 passed
+     - PASS, 27 passed (second pass)
+   * - setup at SS / hold at FF
+     - +41.5 / +4.1 ps
+     - +44.0 / +5.2 ps
+   * - clock-pin slew at TT
+     - 53.2 ps
+     - 42.1 ps
+   * - latest clk register at SS (own check)
+     - 405.6 ps
+     - 380.1 ps
+   * - skew figures over 25 ps (own check)
+     - 7
+     - 0 (worst 21.8 ps)
+   * - routed utilization (own check)
+     - 60.5%
+     - 59.1%
+   * - placed cells
+     - 91,277
+     - 84,146
+   * - power at TT, virus
+     - 108.4 mW
+     - 107.8 mW
+
+Not done or unchecked
+---------------------
+
+- The insertion delay stays above a quarter of the period, as on every build, and the IR hot
+  spots stay; both stand in ``signoff/pending``.
+- The build is not one ``make signoff`` call: the ECO stage changed after the first pass and
+  make ran it and the stages after it again in the same clone.
+- The early clock pin rule of the ECO stage found one pin on this build; it was tried on a trial
+  tree stage only as a tree-stage pass (runs/clock_tree_groute.rst).
+- The groute stage's scan-input hold margin went from 20 to 10 ps; hold at FF is +5.2 ps after
+  one ECO round, as on earlier builds, but scan-input hold at extraction was not compared pin by
+  pin with the global-route estimate.
+- No ``--release`` run was made on this build, and no clean-clone ``make ci`` was run after these
+  changes, which touch no stage that CI runs.

@@ -63,51 +63,52 @@ spots. All three stand in `signoff/pending`, so the design is not signed off. No
 run was made on it.
 
 The tenth build balances the clock tree on a global route of the tile and repairs timing after
-the tree on a global route (runs/clock_tree_groute.rst, runs/signoff_run10.rst). In its first
-pass the latest clk register arrives at 380.1 ps at SS (405.6 on the ninth), cfg_clk at the clk
-mean, three skew figures are over 25 ps (seven on the ninth), all on one register, and the
-routed utilization is 59.0% (60.5%). Its ECO round stopped on a pin without access point and the
-stage kept the unrepaired database, so the sign-off run ended `SIGNOFF FAIL evt_tile: 25 passed;
-failed: slack, electrical` (18 slew misses, and -7.5 ps of hold in shift mode on an AXI input).
-The ECO stage was changed for all three misses after that pass (aba67dd, 5fab83d, 487cf3f); no
-build that carries those changes has ended its sign-off run. The misses stand in
-`signoff/pending`, so the command gives SIGNOFF OPEN on that build, and the design is not signed
-off.
+the tree on a global route (runs/clock_tree_groute.rst, runs/signoff_run10.rst). Its first pass
+kept an unrepaired ECO database (a routed round stopped on a pin without access point) and
+failed sign-off on slack and electrical; the ECO stage was changed for that and for a clock pin
+early within its net, and the build was run again from the ECO stage at 487cf3f. That pass ended
+`SIGNOFF PASS evt_tile: 27 passed`, with setup +44.0 ps, hold +5.2 ps and the clock-pin slew at
+TT at 42.1 ps. Every skew figure of the own clock tree check is within 25 ps, the latest clk
+register arrives at 380.1 ps at SS (405.6 on the ninth build), and the routed utilization is
+59.1% (60.5%). Two own checks still fail: the clock tree check on its insertion delay rule (a
+quarter of the period) and the IR hot spots. Both stand in `signoff/pending`, so the design is
+not signed off. No `--release` run was made on it.
 
 ## Targets and results
 
-Figures come from the ninth `make signoff` build and its sign-off run (runs/signoff_run9.rst):
-every stage from synthesis on a clean clone at commit fbe7963, then the mend stage, the final
-stage, the views and the sign-off command at 3566c4b. `signoff run` times every mode with extracted parasitics. Rows that name another
+Figures come from the tenth `make signoff` build and its sign-off run (runs/signoff_run10.rst):
+synthesis to scan on a clean clone at commit 6017854, the tree stage to routing at 5120a4f and
+650417a (the scripts those stages read are the same), and the ECO stage to the sign-off command
+at 487cf3f. `signoff run` times every mode with extracted parasitics. Rows that name another
 run come from it. Run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack, routed, every mode | >= 0 at SS | +41.5 ps at SS (func and bist), +838.6 ps in shift (sign-off) | runs/signoff_run9.rst |
-| hold slack, routed, every mode | >= 0 at FF | +4.1 ps at FF in shift, +4.4 ps in func and bist (sign-off), after one ECO round | runs/signoff_run9.rst |
-| setup / hold on global routes, after repair | >= 0 | +29.1 ps at SS / +15.0 ps at FF (flow estimate) | runs/signoff_run9.rst |
-| global route overflow | 0 | 0 | runs/signoff_run9.rst |
-| detailed route violations | 0 | 0 after 5 rounds, 640,859 um of wire; the ECO round kept 26, which the mend stage routed out | runs/signoff_run9.rst |
-| DRC and LVS | clean | clean (sign-off) | runs/signoff_run9.rst |
-| slew and capacitance | within Liberty and SDC | 0 misses in every mode and corner (sign-off) | runs/signoff_run9.rst |
-| clock-pin slew at TT | <= 60 ps | 53.2 ps (sign-off) | runs/signoff_run9.rst |
-| port registers of clk, spread | <= 55.6 ps | 38.8 ps at SS (sign-off) | runs/signoff_run9.rst |
-| clock skew on register paths | 25 ps (budget) | open: clk 27.9 ps setup, 27.0 ps hold at SS, 20.6 / 31.3 ps at FF, one pin pair each; cfg_clk 8.8 / 11.0 ps at SS, 9.1 / 7.2 ps at FF (own check, extracted, tenth build's first pass) | runs/signoff_run10.rst |
-| clock insertion delay | well under a quarter of the period (277.7 ps) | open: clk registers to 380.1 ps, cfg_clk to 362.1 ps at SS; 256.0 ps at FF (own check, tenth build's first pass) | runs/signoff_run10.rst |
-| placed setup slack at SS | >= -55 ps (trial gate) | -29.2 ps | runs/signoff_run9.rst |
+| setup slack, routed, every mode | >= 0 at SS | +44.0 ps at SS (func and bist), +838.2 ps in shift (sign-off) | runs/signoff_run10.rst |
+| hold slack, routed, every mode | >= 0 at FF | +5.2 ps at FF in every mode (sign-off), after one ECO round | runs/signoff_run10.rst |
+| setup / hold on global routes, after repair | >= 0 | +24.3 ps at SS / +15.0 ps at FF (flow estimate) | runs/signoff_run10.rst |
+| global route overflow | 0 | 0 | runs/signoff_run10.rst |
+| detailed route violations | 0 | 0 after 6 rounds; 0 after the ECO round; 638,566 um of wire (sign-off) | runs/signoff_run10.rst |
+| DRC and LVS | clean | clean (sign-off) | runs/signoff_run10.rst |
+| slew and capacitance | within Liberty and SDC | 0 misses in every mode and corner (sign-off) | runs/signoff_run10.rst |
+| clock-pin slew at TT | <= 60 ps | 42.1 ps (sign-off) | runs/signoff_run10.rst |
+| port registers of clk, spread | <= 55.6 ps | 11.1 ps at TT (sign-off) | runs/signoff_run10.rst |
+| clock skew on register paths | 25 ps (budget) | clk 21.8 ps setup, 21.7 ps hold at SS, 19.7 / 20.6 ps at FF; cfg_clk 8.8 / 11.1 ps at SS, 9.0 / 7.2 ps at FF (own check, extracted) | runs/signoff_run10.rst |
+| clock insertion delay | well under a quarter of the period (277.7 ps) | open: clk registers to 380.1 ps, cfg_clk to 362.0 ps at SS; 258.0 ps at FF (own check) | runs/signoff_run10.rst |
+| placed setup slack at SS | >= -55 ps (trial gate) | -29.2 ps | runs/signoff_run10.rst |
 | instructions per cycle per lane | >= 0.9411 | 0.9412 (FIGURE ipc 1.8824, FIGURE lanes 2) | testbench `+test=throughput` |
-| virus instructions per cycle per lane | >= 0.94 | 0.9583 | sign-off, runs/signoff_run9.rst |
+| virus instructions per cycle per lane | >= 0.94 | 0.9583 | sign-off, runs/signoff_run10.rst |
 | queue head to first issue | <= 6 cycles | 6 at worst, when a fill or the other lane's fetch takes the cache in the grant cycle; 5 otherwise, for a fresh thread, the lane's last thread and a thread whose row is read from the context store alike | testbench `+test=latency` |
-| coverage, lines and branches | >= 90% | 99.8% and 99.8% (sign-off) | runs/signoff_run9.rst |
-| placed instances | about 71,500 synthesized and 82,000 placed at two lanes (corrected planned size, see below) | 91,277 standard cells and 14 macros placed, taps, fill and decap aside; 75,359 from synthesis | runs/signoff_run9.rst |
-| utilization | 53% at the floorplan on the frozen netlist, fixing the outline; the own check's ceiling is 60% routed, the placement density | core as frozen, 54.4% at the floorplan for the current netlist; 59.0% routed without taps and fill on the tenth build's first pass (60.5% on the ninth) (own check) | runs/signoff_run10.rst |
-| outline | 1.25:1, wide in x, fixed at freeze; die area 33,600 to 33,826 um2 | die 205.056 x 164.045 um (33,638 um2), 1,068 reserved M7 track periods wide; core 200.718 x 160.650 um | runs/signoff_run9.rst |
-| SLVT share of cells | <= 32% | 19.8% of 91,277 cells (own check) | runs/signoff_run9.rst |
-| scan chains | 12, balanced | 12 of 947 to 948 flops, ordered by clock leaf, flush passes on the routed netlist | runs/signoff_run9.rst |
-| power at virus load | | 108.4 mW at TT (sign-off, macros estimated) | runs/signoff_run9.rst |
-| static IR drop at virus power | <= 2.4% per rail | 1.748% at `g_ctx[0]` (sign-off) | runs/signoff_run9.rst |
-| IR hot spots | cleared | open: 5 on each rail at the west context macros on sign-off's maps, the worst 12.22 mV (own check, tenth build's first pass) | runs/signoff_run10.rst |
-| memory macros | 14 | 14, BIST passes through the TAP on the routed netlist, zero-delay and with SDF at SS and FF | runs/signoff_run9.rst |
+| coverage, lines and branches | >= 90% | 99.8% and 99.8% (sign-off) | runs/signoff_run10.rst |
+| placed instances | about 71,500 synthesized and 82,000 placed at two lanes (corrected planned size, see below) | 84,146 standard cells and 14 macros placed, taps, fill and decap aside; 75,359 from synthesis | runs/signoff_run10.rst |
+| utilization | 53% at the floorplan on the frozen netlist, fixing the outline; the own check's ceiling is 60% routed, the placement density | core as frozen, 54.4% at the floorplan for the current netlist; 59.1% routed without taps and fill (own check; 60.5% on the ninth build) | runs/signoff_run10.rst |
+| outline | 1.25:1, wide in x, fixed at freeze; die area 33,600 to 33,826 um2 | die 205.056 x 164.045 um (33,638 um2), 1,068 reserved M7 track periods wide; core 200.718 x 160.650 um | runs/signoff_run10.rst |
+| SLVT share of cells | <= 32% | 20.7% of 84,146 cells (own check) | runs/signoff_run10.rst |
+| scan chains | 12, balanced | 12 of 947 to 948 flops, ordered by clock leaf, flush passes on the routed netlist | runs/signoff_run10.rst |
+| power at virus load | | 107.8 mW at TT (sign-off, macros estimated) | runs/signoff_run10.rst |
+| static IR drop at virus power | <= 2.4% per rail | 1.746% at `g_ctx[0]` (sign-off) | runs/signoff_run10.rst |
+| IR hot spots | cleared | open: 5 on each rail at the west context macros on sign-off's maps, the worst 12.22 mV (own check) | runs/signoff_run10.rst |
+| memory macros | 14 | 14, BIST passes through the TAP on the routed netlist, zero-delay and with SDF at SS and FF | runs/signoff_run10.rst |
 
 The macro timing views are typical only, so every slack above is an estimate, as are the power
 and IR drop figures of the macros.
@@ -150,14 +151,16 @@ builds (runs/signoff_run4.rst, runs/signoff_run5.rst, runs/ir_hotspots_build.rst
 verdict under signoff 1.6d, the fifth on the Vt-balanced tree and the sixth with the changed grid
 as well, and so did the seventh, built from synthesis in one clone (runs/signoff_run7.rst). The
 eighth, with the repaired RTL, failed only on the clock-pin slew at TT (runs/signoff_run8.rst).
-The ninth, with the slot move and the sink buffers sized by their load, passed (runs/signoff_run9.rst).
+The ninth, with the slot move and the sink buffers sized by their load, passed (runs/signoff_run9.rst),
+and so did the tenth, with the tree balanced on a global route, in its second pass from the ECO
+stage (runs/signoff_run10.rst).
 
 Closed:
 
-- `signoff run signoff/evt_tile.toml` on the ninth build's routed tile passes design, bench,
+- `signoff run signoff/evt_tile.toml` on the tenth build's routed tile passes design, bench,
   coverage, mutants, size, goals, gatesim (24 of 24), equiv, rtl, structure, crossings,
   placement, macros, grid, power, IR, corners, parasitics, sdc, constrained, exceptions, routing,
-  DRC, LVS, slack, clocks (clock-pin slew 53.2 ps at TT) and electrical: `SIGNOFF PASS evt_tile:
+  DRC, LVS, slack, clocks (clock-pin slew 42.1 ps at TT) and electrical: `SIGNOFF PASS evt_tile:
   27 passed`. Lock passes when run from the project's folder; frozen, antenna, rebuilt, levels
   and faults do not apply (nothing is frozen, the kit has no antenna rules, no view is listed for
   rebuilding, no macro is a hardened block and no fault of the project's own is listed), and
@@ -166,9 +169,8 @@ Closed:
   reservation, the scan flush through all 12 chains, unknown control outputs after reset, memory
   BIST through the TAP, the abstract against the database, the timing models against flat
   timing, and memory BIST with SDF at SS and FF pass. Each own check was seen to fail on a bad
-  input. The clock tree, IR hot spot and utilization checks fail (Open); on the tenth build's
-  first pass the utilization check passes (59.0% routed) and the clock tree and IR hot spot
-  checks fail. The floorplan and
+  input. The utilization check passes (59.1% routed) and the clock tree check passes every skew
+  figure; the clock tree check's insertion delay rule and the IR hot spot check fail (Open). The floorplan and
   utilization checks hold the core to the outline frozen from 53% of the frozen netlist, and
   report the current netlist's figure at the floorplan (54.4%) without a bound.
 - The hand-off views are built by `make views`: LEF abstract with the pin table, SPEF, netlist,
@@ -176,29 +178,18 @@ Closed:
 
 Open (signoff/pending lists each):
 
-- Clock tree (`check-clock-tree`, row clock_tree). On the tenth build's first pass the latest
-  clk register arrives at 380.1 ps at SS, against a quarter of the period (277.7 ps), and three
-  skew figures are over the 25 ps budget: clk 27.9 ps setup and 27.0 ps hold at SS and 31.3 ps
-  hold at FF, each on one pin pair with `u_ingress/rsp_kind[0]`, which arrives early within its
-  own leaf net. The ninth build read 405.6 ps with seven figures over, the seventh 386.2 ps with
-  one. The tree is now balanced on a global route, which predicts the extracted arrivals to a
-  deviation of 4.1 ps against 13.8 ps for placement estimates (runs/clock_tree_groute.rst). The
-  ECO stage's rule for a clock pin early within its net (5fab83d) is not yet in a finished
-  build. Earlier attempts: runs/clock_tree.rst, runs/clock_tree_levels.rst,
-  runs/clock_tree_route.rst, runs/clock_tree_spine.rst, runs/vt_balance.rst and
-  runs/signoff_run9.rst. The balance only delays, and six BUFx16f at the root of the register
-  tree match the free registers to the branches behind the clock gates, so it cannot lower the
-  insertion delay.
-- Slack and electrical (rows slack and electrical). On the tenth build's first pass the ECO
-  round's detailed route stopped with DRT-1231 on scan flops' SE pins and the stage kept the
-  unrepaired database: 18 slew misses at FF, and hold in shift mode at FF -7.5 ps from
-  `axi_awvalid` and -2.9 ps from `axi_wvalid` to their cfg registers, which in shift mode count
-  from the clk mean. The ECO stage now takes out every SE net's wires at the first such stop
-  (aba67dd) and repairs hold with 15 ps more hold uncertainty on cfg_clk (487cf3f); no build
-  that carries those changes has ended its sign-off run.
+- Clock insertion delay (`check-clock-tree`, row clock_tree). On the tenth build the latest clk
+  register arrives at 380.1 ps at SS, against a quarter of the period (277.7 ps); every skew
+  figure is within the 25 ps budget (21.8 ps at worst). The ninth build read 405.6 ps with seven
+  skew figures over, the seventh 386.2 ps with one. Attempts at the insertion delay: the trees of
+  runs/clock_tree.rst, runs/clock_tree_levels.rst, runs/clock_tree_route.rst (299.3 ps extracted,
+  44.3 ps of skew) and runs/clock_tree_spine.rst (274.8 ps at a width the kit's tables do not
+  allow), and the port buffer of runs/clock_tree_groute.rst. The tree builder matches the free
+  registers to the branches behind the clock gates with six BUFx16f at the root of the register
+  tree, and every later balance only delays.
 - IR hot spots (`check-ir-hotspots`, row ir_hotspots). Sign-off's drop maps of the sixth, seventh
   to ninth builds show 6 on each rail, all at the west context macros, the worst 12.24 mV (1.75%) on the ninth, within the
-  2.4% drop limit; the tenth build's first pass shows 5 on each rail, the worst 12.22 mV. The M5 straps and M7 landings over the register files that this build added
+  2.4% drop limit; the tenth build shows 5 on each rail, the worst 12.22 mV. The M5 straps and M7 landings over the register files that this build added
   cleared one on each rail and lowered the drop by 1.3 mV (runs/ir_hotspots_build.rst). Gating each register file's clocks
   by its enables clears all of them in the estimate and passes the bench, but it is an RTL change
   that no build has, and it lowers power only at the testbench's activity, not at the
@@ -314,7 +305,11 @@ min to the end of detailed routing (34 min in the router) and, from the ECO stag
 the ECO stage with one round, 41 min in the `vt` stage (at its time limit) and 17 min in the
 sign-off command (runs/signoff_run8.rst). The ninth took 2 h 47 min from synthesis to the
 sign-off command (42 min in the router, 35 min in the ECO stage, 44 min in the `vt` stage at its
-limit); its mend stage took 21 min and the sign-off command 25 min (runs/signoff_run9.rst). Every later make call on a build must use the build's settings: the own checks
+limit); its mend stage took 21 min and the sign-off command 25 min (runs/signoff_run9.rst). The tenth
+took 15 min from synthesis to scan, 15 min in the tree stage, 27 in the cts stage, 12 in the
+groute stage and 52 in detailed routing (48 in the router, 33.3 GB at its peak); in its second
+pass the ECO stage took 48 min with one round, the `vt` stage 6 min and the sign-off command
+26 min (runs/signoff_run10.rst). Every later make call on a build must use the build's settings: the own checks
 depend on the final database, so a check run with another `VT_BALANCE` sends make back through
 the stamps and builds the `vt` stage and everything after it again (runs/signoff_run5.rst).
 The own checks also compare the abstract with the database (`check-abstract`), the timing models
