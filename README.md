@@ -197,6 +197,13 @@ Open (signoff/pending lists each):
 
 Known weaknesses:
 
+- The ECO stage times the functional mode alone. Hold in shift mode on the AXI inputs to the cfg
+  registers, which count from the clk mean there, is covered by 15 ps more hold uncertainty on
+  cfg_clk in its hold repair (+5.2 ps at FF in shift on the tenth build), not by timing shift
+  mode itself.
+- The tree stage balances on its own global route, and the groute stage routes the tile anew:
+  a clock pin early within its net on the new route is mended only by the ECO stage's early-pin
+  rule, on the extraction (one pin on the tenth build, runs/clock_tree_groute.rst).
 - The fetch yield flag mutant is caught by a fill of a line past a yield, a check that holds only
   with the yield line already buffered, so it runs on a warm cache beside a loop that reads no
   lines. Under cache contention the throughput check asks for 16/17 on average
@@ -326,7 +333,8 @@ given here, the commit of its run where the record names one:
 `runs/clock_tree_gr/*.patch` at a035550 (applies up to 29d1f54),
 `runs/clock_tree_levels/clock_tree_levels.patch` at f177485,
 `runs/clock_tree_route/clock_tree_route.patch` at ffe772f (up to f540d61),
-`runs/clock_tree_spine/clock_tree_spine.patch` at 01ebe97 (up to f540d61) and
+`runs/clock_tree_spine/clock_tree_spine.patch` at 01ebe97 (up to f540d61),
+`runs/clock_tree_groute/early_pins.patch` at f4cac48 and
 `runs/ir_hotspots/regfile_gating.patch` at 3eba468. `runs/ir_hotspots/pdn.patch` is in
 `flow/pdn.tcl` since the sixth build.
 
