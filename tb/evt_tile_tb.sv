@@ -1748,6 +1748,11 @@ class evt_bench;
     send_event(tids[3], E_TILE, 32'h33, DATA_BASE + 32'h340, E_CONT, 0);
     wait_quiet("TILE_ID load");
 
+    // MEM_READ data with bits 31:14 set: the continuation word takes data[13:0] as its entry
+    // point, and its bits 15:14 and 63:41 go out as zero (interface, Memory packets)
+    send_event(tids[3], E_TILE, 32'h34, DATA_BASE + 32'h380, {18'h3FFFF, 14'(E_CONT)}, 0);
+    wait_quiet("continuation entry from the low 14 bits");
+
     // yield and terminate, then events to the dead ID are dropped
     check_counters("before terminations");
     send_event(tids[1], E_ECHO, 32'h1, lo_word(REPLY_ENTRY), 32'h1, 32'h0);

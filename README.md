@@ -142,6 +142,12 @@ period, so that abutted tiles keep one track grid. Any later change to `rtl/` ne
 from a report or a failing test. The change proposed for the IR hot spots, gating the register
 files' clocks, is kept as a patch (runs/ir_hotspots_gating.rst).
 
+A one-line fault planted in the RTL at 24d5ac8, `EV_ENTRY_W` set to 15, passed every test: it
+copies bit 14 of a `MEM_READ` data word into a reserved bit of the read request's continuation
+word (`mem_req_data[78]`), and no bench program stored such a word. The `events` run now issues
+a read whose data word has bits 31:14 set, and fails on the fault; the RTL is unchanged
+(runs/planted_faults.rst).
+
 The third `make signoff` (runs/signoff_run3.rst) routed the tile clean in 8 rounds and 1 h 35
 min, and its extraction met setup, hold, slew and capacitance without an ECO round. Its sign-off
 run passed every check that applies, electrical included, and failed only on the pending row of
